@@ -66,9 +66,14 @@ signoff-ci:
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-# The whole sign-off
-signoff:
-	signoff run $(CONFIG) --out build/signoff/$(DESIGN_NAME)
+# The whole sign-off: the layout rebuilt from the committed files, the
+# sign-off command with its record, and the project's own netlist checks,
+# which run even when the command fails
+signoff: final
+	@status=0; \
+	signoff run $(CONFIG) --record --out build/signoff/$(DESIGN_NAME) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # ======================================================================
 # CI

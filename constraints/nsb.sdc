@@ -161,6 +161,9 @@ if {$nsb_mode eq "flow"} {
   # stands still. Bound its clk fan-out to one func period.
   set test_mode_reg [get_cells -of_objects $test_mode_q]
   set_max_delay 7.692 -ignore_clock_latency -from $test_mode_reg -to [get_clocks clk]
+  # Its path to the chain ends, through the scan_out gates, is strobed
+  # once a shift period like the chain ends themselves
+  set_max_delay 38.46 -ignore_clock_latency -from $test_mode_reg -to [get_ports scan_out*]
   # test_mode is static while clk runs, so hold needs no check
   set_false_path -hold -from $test_mode_reg -to [get_clocks clk]
 

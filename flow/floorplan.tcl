@@ -120,9 +120,12 @@ proc place_sram {name x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Basis rows along the north and south edges, u3 in the east corners
+# Basis rows along the north and south edges, u3 in the east corners.
+# B1 and B4 abut B0 and B3 exactly: the master is not a whole number of
+# sites wide, and the 0.32 um sliver that rounding left between the two
+# macros broke the well and buried layer spacing rules.
 set basis_sites [expr {ceil($basis_width / $SITE_WIDTH) * $SITE_WIDTH}]
-set basis_east [expr {$core_x0 + $basis_sites}]
+set basis_east [expr {$core_x0 + $basis_width}]
 set corner_x [expr {$core_x1 - $basis_sites}]
 set north_y  [expr {$core_y1 - $basis_height}]
 place_sram [dict get $basis 0] $core_x0    $north_y  R0

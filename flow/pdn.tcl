@@ -277,6 +277,57 @@ foreach net_name {VDD VSS} {
 puts "pdn: $cleared Metal5 shapes cut out of the weight channels"
 
 # ======================================================================
+# Overlapping via arrays
+# ======================================================================
+
+# Where a rail's stack to TopMetal1 lies under a Metal5 stripe, its
+# TopVia1 array meets the stripe's own, and where a macro's supply pin is
+# split under a stripe, two Via4 arrays meet. The two cut grids are not
+# aligned and break the cut spacing rules, so the smaller array of each
+# such pair is removed. The larger one joins the same two shapes.
+set bucket [expr {round(20 * $dbu)}]
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set vias {}
+    set buckets [dict create]
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] || [$wire getBlockVia] eq "NULL"} {
+        continue
+      }
+      set cut [[[$wire getBlockVia] getBottomLayer] getName]
+      set via [list $wire $cut [expr {double([$wire getDX]) * [$wire getDY]}] \
+                 [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      lappend vias $via
+      for {set bx [expr {[$wire xMin] / $bucket}]} {$bx <= [$wire xMax] / $bucket} {incr bx} {
+        for {set by [expr {[$wire yMin] / $bucket}]} {$by <= [$wire yMax] / $bucket} {incr by} {
+          dict lappend buckets "$cut,$bx,$by" $via
+        }
+      }
+    }
+    set smaller [dict create]
+    foreach via $vias {
+      lassign $via wire cut area x0 y0 x1 y1
+      for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+          foreach other [dict get $buckets "$cut,$bx,$by"] {
+            lassign $other - - other_area u0 v0 u1 v1
+            if {$other_area > $area && $x0 <= $u1 && $x1 >= $u0 && $y0 <= $v1 && $y1 >= $v0} {
+              dict set smaller $wire 1
+            }
+          }
+        }
+      }
+    }
+    foreach wire [dict keys $smaller] {
+      odb::dbSBox_destroy $wire
+      incr removed
+    }
+  }
+}
+puts "pdn: $removed via arrays removed under larger arrays of their net"
+
+# ======================================================================
 # Supply pins
 # ======================================================================
 

@@ -191,6 +191,11 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
 
 set latch_master [$db findMaster $LOCKUP_MASTER]
 set tie_master [$db findMaster sg13g2_tiehi]
+set gate_master [$db findMaster sg13g2_and2_1]
+set test_mode_net [$block findNet u_tap.test_mode_q]
+if {$test_mode_net eq "NULL"} {
+  error "scan: no test_mode net to gate the chain ends with"
+}
 set latches 0
 set listing [open $::env(REPORTS_DIR)/scan_chains.txt w]
 
@@ -237,9 +242,22 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
   # The RTL ties the scan outputs low until the chains exist. Synthesis
   # drives each tied port through a buffer from one tie cell: the buffer
   # goes with its net, and the tie cell once it feeds nothing else.
+  # The chain end reaches scan_out through an AND with test_mode. In
+  # mission mode the port then stays low instead of following the last
+  # flop, which may have no reset.
+  lassign [$previous getLocation] x y
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $source
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $gated
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts $listing "  gate scan_out_gate_$chain"
+
   set tied [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $source
+  $scan_out connect $gated
   while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
     set driver [[lindex [$tied getITerms] 0] getInst]
     set master [[$driver getMaster] getName]

@@ -114,8 +114,16 @@ foreach record $macro_list {
   set grid [$tech getManufacturingGrid]
   set on_grid [expr {[[$inst getBBox] xMin] % $grid == 0 && [[$inst getBBox] yMin] % $grid == 0}]
   check $on_grid "$name on the manufacturing grid"
+  # A macro that abuts another one on its west side takes that edge
+  set abutting 0
+  foreach other $macro_list {
+    lassign [lindex $other 1] u0 v0 u1 v1
+    if {abs($u1 - $x0) < 1e-6 && $v0 < $y1 && $v1 > $y0} {
+      set abutting 1
+    }
+  }
   set site_offset [expr {fmod($x0 - $core_x0 + 1e-6, $SITE_WIDTH)}]
-  check [expr {$site_offset < 2e-6}] "$name on the site grid"
+  check [expr {$site_offset < 2e-6 || $abutting}] "$name on the site grid or abutting a macro"
 }
 for {set i 0} {$i < [llength $macro_boxes]} {incr i} {
   for {set j [expr {$i + 1}]} {$j < [llength $macro_boxes]} {incr j} {

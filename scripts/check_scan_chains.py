@@ -17,6 +17,8 @@ PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp")
 PLAIN_FLOP = re.compile(r"^sg13g2_dfrbp")
 LOCKUP = "sg13g2_dllrq_1"
+OUTPUT_GATE = "sg13g2_and2_1"
+TEST_MODE = "u_tap.test_mode_q"
 CLOCK_GATE = "sg13g2_slgcp_1"
 
 failures = []
@@ -81,8 +83,8 @@ def read_order(path):
                 chains.append([])
             elif line.startswith("  ") and chains and len(words) == 1:
                 chains[-1].append(("flop", words[0].replace("\\", "")))
-            elif line.startswith("  ") and chains and len(words) == 2 and words[0] == "lockup":
-                chains[-1].append(("lockup", words[1]))
+            elif line.startswith("  ") and chains and len(words) == 2 and words[0] in ("lockup", "gate"):
+                chains[-1].append((words[0], words[1]))
             else:
                 sys.exit(f"FAIL  {path}:{number}: unparsed line: {line.rstrip()}")
     return chains
@@ -186,6 +188,19 @@ def main():
                 source = None
                 continue
             master, pins = instances[name]
+            if kind == "gate":
+                # The chain end reaches scan_out through an AND with test_mode
+                if position != len(elements) - 1:
+                    fail(f"chain {index}: output gate {name} is not the last element")
+                if master != OUTPUT_GATE:
+                    fail(f"chain {index}: output gate {name} is a {master}")
+                if source_of(pins.get("A", "")) != source:
+                    fail(f"chain {index}: output gate {name} does not follow the last flop")
+                test_mode = source_of(pins.get("B", ""))
+                if test_mode[0] not in instances or source_of(TEST_MODE) != test_mode:
+                    fail(f"chain {index}: output gate {name} takes B from {test_mode}, not test_mode")
+                source = (name, "X")
+                continue
             if kind == "lockup":
                 if master != LOCKUP:
                     fail(f"chain {index}: lockup {name} is a {master}")
@@ -224,6 +239,8 @@ def main():
             count += 1
         if previous_flop in first_stages:
             fail(f"chain {index}: ends on synchronizer first stage {previous_flop}")
+        if not elements or elements[-1][0] != "gate":
+            fail(f"chain {index}: scan_out is not gated by test_mode")
         out = source_of(port_net(f"scan_out[{index}]"))
         if source is None or out != source:
             fail(f"chain {index}: scan_out[{index}] comes from {out}, the chain ends on {source}")
