@@ -255,7 +255,9 @@ manufacturer field at integration.
 Every read-only field reaches ``tck`` through a two-stage synchronizer, bit by
 bit. A multi-bit STATUS field that changes during Capture-DR can read as a mix
 of its old and new values, so a value is taken when two reads agree.
-BIST_FAIL does not change while done is 1.
+BIST_FAIL does not change while done is 1. A run without a failing read
+clears valid and leaves address and macro as the last failing run set them,
+so those two fields have a meaning only while valid is 1.
 
 Macro m is numbered as follows. Basis macros are 0 to 5 (B0 to B5 of plan
 section 5). Weight macro 6+8b+e belongs to bank b (0 for A, 1 for B) and

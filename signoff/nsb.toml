@@ -48,11 +48,16 @@ driver = "sg13g2_buf_4"
 # Macros
 # ------------------------------------------------------------------
 
+# The bench's model wraps the kit's own storage core, so that a bench run
+# can inject a stuck bit into one macro for memory BIST to find
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # ------------------------------------------------------------------
 # Scan
