@@ -146,11 +146,11 @@ The findings of the second review are listed below.
                   word escapes.                                                         Bench BIST run with the cycle
                                                                                         count against 10,000.
 
-   DR-17 Medium   Test mode holds all macro enables  Enables are held low only while    Open. ATPG patterns through the
-                  low, so no production test reaches ``scan_en`` is 1, and              functional port are not yet among
-                  the macros' functional address,    ``A_BIST_EN`` is held low in test  the deliverables. The scan shift
-                  data and mask inputs.              mode, so capture patterns can      simulation covers the chains only.
-                                                     write and read through the
+   DR-17 Medium   Test mode holds all macro enables  Enables are held low only while    Scan patterns that write and read
+                  low, so no production test reaches ``scan_en`` is 1, and              every macro through its functional
+                  the macros' functional address,    ``A_BIST_EN`` is held low in test  port on the routed netlist, and a
+                  data and mask inputs.              mode, so capture patterns can      run with a stuck address bit that
+                                                     write and read through the         must fail (``macro-port``).
                                                      functional port (section 5.3, NSB
                                                      Interface, section 7).
 
@@ -173,7 +173,8 @@ The findings of the second review are listed below.
 
 The test or run that covers each finding, and its result so far, are
 listed below. Bench runs are those of the NSB testbench, run on the RTL of
-commit 577c939, where all seven pass. Runs R01 to R03 are recorded in runs/.
+commit 57ef775, where all eight pass. Runs R01 to R07 are recorded in
+runs/, and the netlist checks ran on the routed netlist of run R07.
 
 .. table:: Results by finding
 
@@ -188,18 +189,23 @@ commit 577c939, where all seven pass. Runs R01 to R03 are recorded in runs/.
    DR-05  Bench run nulls, full-scale worst weight           Pass, STATUS saturated stays 0
    DR-06  Bench run resets                                   Pass, no unbidden run
    DR-07  Bench run bist_stream, wrapper assertion           Pass, assertion silent in every run
-   DR-08  Scan chain check on the stitched design            Open until the check lands; R02 stitched 6 synchronizer pairs as units
-   DR-09  Run R02, floorplan check                           Pass at placement. Global route not yet run
-   DR-10  Run R02, utilization by region                     Pass, application strip at 45.8%
-   DR-11  Routed timing at slow and fast                     Open, no clock tree yet
-   DR-12  IR script on both loads                            Open, no routed layout yet
-   DR-13  Run R02, utilization by region                     Pass, north pin field at 52.9%
+   DR-08  Scan chain check on the routed netlist; sign-off   Pass. 6 pairs stitched as units, no chain
+          crossings check (R07)                              ends on a first stage
+   DR-09  Floorplan check and routing (R07)                  Pass. Router reports no violation; global
+                                                             route leaves 1,910 edges over the derated
+                                                             capacity, none over the track count
+   DR-10  Utilization by region (R07)                        Pass, application strip at 46.1%
+   DR-11  Sign-off timing at slow and fast (R07)             Pass, worst hold +0.035 ns (capture, fast)
+   DR-12  IR script on both loads (R07)                      Pass. Streaming 178 mW, 6.78 mV; BIST
+                                                             259 mW, 7.58 mV; limit 24 mV
+   DR-13  Utilization by region (R07)                        Pass, north pin field at 52.9%
    DR-14  Bench run bist_stream                              Pass
    DR-15  Bench run commits                                  Pass
-   DR-16  BIST unit simulation with a coupling fault; bench  Pass. The unit simulation is not kept in
-          run bist, 9,276 cycles                             the repository, and the netlist run with
-                                                             an injected fault is open
-   DR-17  None yet                                           Open, no functional-port patterns
+   DR-16  Bench runs bist (9,276 cycles) and bist_fault;     Pass. The unit simulation with an
+          netlist BIST with a fault in one macro model       intra-word coupling fault is not kept
+   DR-17  Macro port scan test on the routed netlist (R07)   Pass, every functional pin both stuck-at
+                                                             values, but weight A_MEN stuck at 1 shows
+                                                             only through accesses during shift
    DR-18  Bench run resets                                   Pass
    DR-19  Bench run frames                                   Pass
    ====== ================================================== ==========================================

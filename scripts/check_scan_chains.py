@@ -17,7 +17,7 @@ PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp")
 PLAIN_FLOP = re.compile(r"^sg13g2_dfrbp")
 LOCKUP = "sg13g2_dllrq_1"
-OUTPUT_GATE = "sg13g2_and2_1"
+OUTPUT_GATE = re.compile(r"^sg13g2_and2_\d")
 TEST_MODE = "u_tap.test_mode_q"
 CLOCK_GATE = "sg13g2_slgcp_1"
 
@@ -192,7 +192,7 @@ def main():
                 # The chain end reaches scan_out through an AND with test_mode
                 if position != len(elements) - 1:
                     fail(f"chain {index}: output gate {name} is not the last element")
-                if master != OUTPUT_GATE:
+                if not OUTPUT_GATE.match(master):
                     fail(f"chain {index}: output gate {name} is a {master}")
                 if source_of(pins.get("A", "")) != source:
                     fail(f"chain {index}: output gate {name} does not follow the last flop")

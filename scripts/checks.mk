@@ -34,9 +34,9 @@ failed = if [ $(1) -eq 0 ]; then echo "$(2): the check passed a bad input"; exit
 .PHONY: checks checks-bad checks-netlist scan-shift scan-shift-bad bist-netlist bist-netlist-bad \
         reset-x reset-x-bad ir-both ir-both-bad latency latency-bad
 
-checks: scan-shift bist-netlist reset-x ir-both latency
+checks: scan-shift bist-netlist reset-x ir-both latency macro-port
 
-checks-bad: scan-shift-bad bist-netlist-bad reset-x-bad ir-both-bad latency-bad
+checks-bad: scan-shift-bad bist-netlist-bad reset-x-bad ir-both-bad latency-bad macro-port-bad
 
 # ======================================================================
 # Netlist
@@ -204,3 +204,91 @@ latency-bad: checks-netlist
 	@$(call checks_sim,latency_tb,$(MODELS) $(LATENCY_DIR)/nsb_late.v tests/latency/latency_tb.sv,$(LATENCY_DIR)/latency_bad.log,+case=$(LATENCY_CASE)); \
 	status=$$?; grep -E '^(latency|[0-9]+ outputs|LATENCY)' $(LATENCY_DIR)/latency_bad.log; \
 	$(call failed,$$status,latency-bad)
+
+# ======================================================================
+# Macro functional ports through scan
+# ======================================================================
+
+.PHONY: macro-port macro-port-bad
+
+MACRO_PORT_DIR     := $(CHECKS_DIR)/macro_port
+MACRO_PORT_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# The macro, pin and value of the injected fault, macros named B0 to B5
+# and W<bank>.<element>
+MACRO_PORT_FAULT := W1.5:A_ADDR[6]=0
+
+macro-port: checks-netlist
+	@test -r $(SCAN_ORDER) || { echo "no chain order at $(SCAN_ORDER)"; exit 1; }
+	@mkdir -p $(MACRO_PORT_DIR)
+	python3 scripts/macro_port_patterns.py $(CHECKS_NETLIST) $(SCAN_ORDER) --liberty $(MACRO_PORT_LIBERTY) \
+	  --out $(MACRO_PORT_DIR) > $(MACRO_PORT_DIR)/patterns.log 2>&1 || { tail -20 $(MACRO_PORT_DIR)/patterns.log; exit 1; }
+	@grep -E '^(patterns|macros|512x64|256x32)' $(MACRO_PORT_DIR)/patterns.log
+	$(call checks_sim,macro_port_tb,$(MODELS) $(CHECKS_NETLIST) tests/macro_port/macro_port_tb.sv,$(MACRO_PORT_DIR)/macro_port.log,+patterns=$(MACRO_PORT_DIR)) \
+	  || { tail -25 $(MACRO_PORT_DIR)/macro_port.log; exit 1; }
+	@grep -E 'bits compared|^MACRO' $(MACRO_PORT_DIR)/macro_port.log
+	@$(call passed,$(MACRO_PORT_DIR)/macro_port.log,MACRO PORT PASS)
+
+# The same patterns with the fault forced at the macro pin: the run must
+# fail with exactly the mismatches that the generator predicts
+macro-port-bad: checks-netlist
+	@test -r $(SCAN_ORDER) || { echo "no chain order at $(SCAN_ORDER)"; exit 1; }
+	@mkdir -p $(MACRO_PORT_DIR)/fault
+	python3 scripts/macro_port_patterns.py $(CHECKS_NETLIST) $(SCAN_ORDER) --liberty $(MACRO_PORT_LIBERTY) \
+	  --out $(MACRO_PORT_DIR)/fault --fault '$(MACRO_PORT_FAULT)' > $(MACRO_PORT_DIR)/fault/patterns.log 2>&1 \
+	  || { tail -20 $(MACRO_PORT_DIR)/fault/patterns.log; exit 1; }
+	@grep '^fault' $(MACRO_PORT_DIR)/fault/patterns.log
+	@$(call checks_sim,macro_port_tb,$(MODELS) $(CHECKS_NETLIST) tests/macro_port/macro_port_tb.sv,$(MACRO_PORT_DIR)/macro_port_bad.log,+patterns=$(MACRO_PORT_DIR)/fault -DMACRO_PORT_FAULT +incdir+$(MACRO_PORT_DIR)/fault); \
+	status=$$?; grep -E '^load|bits compared|^MACRO' $(MACRO_PORT_DIR)/macro_port_bad.log | tail -12; \
+	found=$$(sed -n 's/^[0-9]* loads, .*, \([0-9]*\) mismatches$$/\1/p' $(MACRO_PORT_DIR)/macro_port_bad.log); \
+	if [ -z "$$found" ] || ! grep -qw "$$found" $(MACRO_PORT_DIR)/fault/fault_mismatches.txt; then \
+	  echo "macro-port-bad: $${found:-no} mismatches, predicted $$(cat $(MACRO_PORT_DIR)/fault/fault_mismatches.txt)"; exit 1; fi; \
+	$(call failed,$$status,macro-port-bad)
+
+# ======================================================================
+# Routing gate
+# ======================================================================
+
+ROUTE_DB      := $(LAYOUT_DIR)/6_final.odb
+ROUTE_TIMING  := $(LAYOUT_DIR)/reports/6_4_eco_summary.rpt
+ROUTE_BAD_DIR := build/checks/route_bad
+
+# The ECO stage routes again only when it repairs, and its DRC report and
+# log then replace those of the routing stage
+route_drc = if grep -q '^eco: .* nets routed again' $(LAYOUT_DIR)/logs/6_4_eco.log; then \
+              drc=$(LAYOUT_DIR)/reports/6_4_eco_drc.rpt; drc_log=$(LAYOUT_DIR)/logs/6_4_eco.log; \
+            else \
+              drc=$(LAYOUT_DIR)/reports/6_3_route_drc.rpt; drc_log=$(LAYOUT_DIR)/logs/6_3_route.log; \
+            fi
+
+# $(call route_check,DATABASE,DRC REPORT,DRC LOG,TIMING,REPORT)
+route_check = ROUTE_DB=$(1) ROUTE_DRC=$(2) ROUTE_LOG=$(3) ROUTE_TIMING=$(4) ROUTE_PENDING=signoff/pending \
+              $(PNR) scripts/check_route.tcl | grep -v '^\[INFO\|generated-by' | tee $(5); \
+              status=$${PIPESTATUS[0]}
+
+.PHONY: route-gate route-gate-bad
+
+route-gate: $(ROUTE_DB)
+	@$(route_drc); \
+	$(call route_check,$(ROUTE_DB),$$drc,$$drc_log,$(ROUTE_TIMING),$(LAYOUT_DIR)/reports/check_route.rpt); \
+	exit $$status
+
+# One net without wires and one cell without VDD in the database, one
+# more violation in the DRC report and its log, and negative hold slack
+# at the fast corner: each must fail, with the open items as they are
+route-gate-bad: $(ROUTE_DB)
+	@mkdir -p $(ROUTE_BAD_DIR)
+	@BREAK_DB=$(ROUTE_DB) BREAK_OUT=$(ROUTE_BAD_DIR)/6_final.odb $(PNR) scripts/break_route.tcl | grep '^break:'
+	@$(route_drc); \
+	count=$$(grep -c '^violation type:' $$drc); \
+	cp $$drc $(ROUTE_BAD_DIR)/drc.rpt; \
+	printf 'violation type: Short\n\tsrcs: net:out_valid net:out_frame\n\tbbox = (10.0000, 10.0000) - (10.2000, 10.2000) on Layer Metal2\n' \
+	  >> $(ROUTE_BAD_DIR)/drc.rpt; \
+	echo "[INFO DRT-0199]   Number of violations = $$((count + 1))." > $(ROUTE_BAD_DIR)/route.log
+	@sed -E 's/^(fast +hold +)[-0-9.]+/\1-0.050/' $(ROUTE_TIMING) > $(ROUTE_BAD_DIR)/summary.rpt
+	@$(call route_check,$(ROUTE_BAD_DIR)/6_final.odb,$(ROUTE_BAD_DIR)/drc.rpt,$(ROUTE_BAD_DIR)/route.log,$(ROUTE_BAD_DIR)/summary.rpt,$(ROUTE_BAD_DIR)/check_route.rpt) > /dev/null; \
+	grep -E '^FAIL|^ROUTE' $(ROUTE_BAD_DIR)/check_route.rpt; \
+	for key in route-unrouted route-supply route-drc route-hold; do \
+	  grep -q "^FAIL *$$key " $(ROUTE_BAD_DIR)/check_route.rpt || { echo "route-gate-bad: $$key passed a bad input"; exit 1; }; \
+	done; \
+	$(call failed,$$status,route-gate-bad)
