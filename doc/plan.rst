@@ -419,6 +419,10 @@ different trees. Each synchronizer is stitched as one unit on one tree, its
 first stage feeding the next stage's scan input, so that no lockup latch or
 chain end follows a first stage.
 
+Each chain ends in an AND gate with ``test_mode`` ahead of its ``scan_out``
+pin. The last flop of a chain may have no reset, so in mission mode the scan
+outputs are held low from reset instead of following it.
+
 9. Floorplan
 ============
 
@@ -464,6 +468,10 @@ listed below.
    Application strip ``apply`` and the output registers          600 um wide along the east edge, between B2
                                                                  and B5
    ================= =========================================== ==============================================
+
+B1 and B4 abut B0 and B3. The basis master is not a whole number of sites
+wide, and a gap rounded to whole sites would leave a sliver of well between
+the two macros that breaks the well and buried-layer spacing rules.
 
 A macro in R0 has all its signal pins on Metal2 along its south edge, so a
 macro in MX has them on its north edge. Each macro is oriented so that its
@@ -752,3 +760,21 @@ buffers are added, so ``SOLVER_LANES`` is 2. A refresh then takes about
 The block is one flat level and is signed off as such. No timing across a
 hierarchy arises, and the IR limit of section 11.1 is not shared with a
 lower level.
+
+13. Design freeze
+=================
+
+The RTL is frozen at commit 57ef775, the last commit that changed rtl/.
+From then on an RTL change needs a reason from a report, a review or a
+failing test, and is listed in this section with that reason. No change
+has been made since.
+
+The outline is fixed with the RTL at 3,009.6 by 1,882.44 um (5.665 mm2),
+and the sign-off configuration holds the layout to it.
+
+Memory BIST proved the heavier load in total (260 mW against 179 mW for the
+streaming workload, run R04), so the streaming limit of section 11.1 would
+have to fall in proportion from 1.6% to 1.1% to bound the BIST load. The
+locked sign-off limit can't be tightened from the project's configuration,
+so it stays at 1.6%, and the project's IR script holds both loads to 2% at
+1.25 times their power.

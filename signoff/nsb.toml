@@ -132,3 +132,16 @@ reason = "released at least 10 ns before the first tck edge that the TAP acts on
 
 [power]
 workload = "test=workload,seed=1"
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Fixed at RTL freeze, 3,009.6 x 1,882.44 um, under the 7 mm2 ceiling
+[[goal]]
+figure = "die_width_um"
+max    = 3009.6
+
+[[goal]]
+figure = "die_height_um"
+max    = 1882.44
