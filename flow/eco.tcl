@@ -106,6 +106,9 @@ if {$repair} {
   # Extraction drops the router's patches, so the routed database is
   # copied rather than written again
   file copy -force $results/6_3_route.odb $results/6_4_eco.odb
+  # The copy keeps its source's date, which would leave the stage out of
+  # date for make
+  file mtime $results/6_4_eco.odb [clock seconds]
 }
 
 # ======================================================================

@@ -13,45 +13,66 @@ macros, scan, memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of run R04 (made by `make picture`):
+The picture is the routed design of run R07 (made by `make picture`):
 basis macros along the north and south edges, the weight array in the
 middle, the application strip along the east edge.
 
 ## Targets and results
 
-The figures below come from commit 43dfbff (its layout scripts), run R04
-and its whole sign-off run, and the testbench. The design is not signed
-off: the whole run gave SIGNOFF FAIL on two faults listed below.
+The figures below come from the layout of commit 7cb48e3 and its whole
+sign-off run (R07), the testbench on the RTL of commit 57ef775, and the
+project's checks on the routed netlist. Run R07 passed every check of the
+sign-off command and failed only on pending rows under which nothing
+failed any more. Those rows are removed at commit 62b08c3, whose whole run
+(R08) is to confirm SIGNOFF PASS; until it lands, the design is not
+signed off.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Setup | 130 MHz at slow, 230 ps uncertainty, 5% OCV, four modes | +0.744 ns, every mode and corner (R04) | met |
-| Hold | slow and fast, 50 ps uncertainty | +0.050 ns (R04) | met |
+| Setup | 130 MHz at slow, 230 ps uncertainty, 5% OCV, four modes | +0.747 ns, every mode and corner (R07) | met |
+| Hold | slow and fast, 50 ps uncertainty | +0.035 ns, capture and func at fast (R07) | met |
 | Latency | fixed, at most 8 cycles | 8 on every beat, RTL and routed netlist | met |
 | Refresh | refresh x lanes at most 47,250 | 20,225 x 2 = 40,450 (bench) | met |
-| BIST | at most 10,000 clk cycles through the TAP | 9,276 (bench), within 9,308 on the routed netlist | met |
-| Size | about 105,000 placed cells | 119,832 after routing, 2 lanes (R04) | recorded |
+| BIST | at most 10,000 clk cycles through the TAP | 9,276 (bench), 9,308 on the routed netlist | met |
+| Size | about 105,000 placed cells | 117,052 after routing, 2 lanes (R07) | recorded |
 | Outline | 1.6:1, 62% start, under 7 mm2 | 3,009.6 x 1,882.4 um, 5.665 mm2 | met |
 | Scan | 16 chains within 1%, lockup latches, shift on the routed netlist | 975 and 976, 31 latches, shift passes | met |
-| IR drop | 2% at 1.25 times the heavier load | 13.67 mV of 24 mV (BIST, VDD) | met |
-| Reset | no control output unknown after reset | 15 scan_out pins unknown | open |
-| DRC | no marker | 74,324 markers in the supply grid vias and 12 well rules | open |
-| Sign-off | SIGNOFF PASS | FAIL on structure (scan_out drivers, fixed in R05) and DRC | open |
+| IR drop | 2% at 1.25 times the heavier load | 7.58 mV of 24 mV (BIST, 259 mW, VSS) | met |
+| Reset | no control output unknown after reset | none in 400 cycles (routed netlist) | met |
+| Macro ports | production test beyond BIST | every functional pin, both stuck-at values, one exception | met in part |
+| DRC, LVS | no marker, clean LVS | 0 markers, LVS clean (R07) | met |
+| Sign-off | SIGNOFF PASS | R07: all checks pass, stale pending rows; R08 running | open |
 
 ## Closed and open
 
-Closed: the specification, the review table, the reference model, the
-full RTL at two lanes, the testbench (seven runs passing, mutants and
-coverage passing), the constraints of the four modes, and the flow from
-synthesis to GDS with timing met in every mode and corner.
+Closed: the specification, the review table (every finding with its test
+and result), the reference model, the RTL at two lanes, frozen at commit
+57ef775 (doc/plan.rst, section 13), the testbench (eight runs passing,
+mutants and coverage passing, two survivors listed in R06), the
+constraints of the four modes, the flow from synthesis to GDS with timing
+met in every mode and corner and no router or DRC violation, and the
+project's checks on the routed netlist: chain check, scan shift, BIST
+through the TAP, reset-x, IR of both loads, latency and the macro port
+test.
 
-Open, each in signoff/pending: the supply grid's TopVia1 and Via4 spacing
-and the well rules beside B0, the reset-x check, and the sign-off record.
-The two drivers on every scan_out net that R04 found are removed at
-stitching (R05); the layout of R05 has not had a whole sign-off run, so
-the table above keeps R04's figures. CI runs the flow through placement
-only, equivalence checking by the team tool is not yet in CI, and RTL
-freeze is not declared.
+The block is one flat level with no hardened partition, so no timing
+across a hierarchy arises: the sign-off timing of the flat layout is the
+whole of it, and the IR limit is not shared with a lower level.
+
+Open:
+- The sign-off verdict of R08 (layout unchanged from R07).
+- signoff/pending lists the locked IR limit, which bounds only the
+  streaming load; memory BIST is heavier, and the project's IR script holds
+  both loads to 2% at 1.25 times in its place.
+- Global routing ends with 1,910 gcell edges over the derated capacity,
+  none over the track count (R07); detailed routing is clean.
+- The macro port test can't show a weight macro's A_MEN stuck at 1 in a
+  capture edge; mutants 4 and 98 survive (R06).
+- Hold margin is thin (+0.035 ns at fast).
+- CI runs the flow through placement; routing, the routed-layout gate and
+  the equivalence check of the routed netlist are being added.
+- The hand-off views (LEF, Liberty, SPEF, pin orders) have no make target
+  yet; the GDS, netlist and chain order are built.
 
 ## Use
 
@@ -60,8 +81,11 @@ The test command, which CI runs, is
     make ci
 
 It synthesizes, places, runs the testbench, the sign-off command's lock,
-design, bench, mutant and coverage checks, its early check on the placed layout and the
-project's floorplan check. `make signoff` runs the whole sign-off.
+design, bench, mutant and coverage checks, its early check on the placed
+layout and the project's floorplan check. `make signoff` rebuilds the
+layout, runs the whole sign-off with its record and then the project's
+checks on the routed netlist (`make checks`; each has a `-bad` twin that
+must fail, run by `make checks-bad`).
 
 The project needs the sign-off command `signoff`, which is its only
 judge, OpenROAD, Verilator, KLayout, Python 3, the IHP SG13G2 kit in
