@@ -20,6 +20,7 @@ EQUIV := eqcheck
 # Versions, which go into the stage stamps
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 PNR_VERSION   := $(shell laypnr --version 2>/dev/null)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # ======================================================================
 # Synthesis
@@ -47,7 +48,7 @@ $(SYNTH_NETLIST): $(call stamp,synth)
 
 # These come with the machine and can't be installed by CI, so a missing
 # one stops the run at once
-MACHINE_TOOLS := gatesyn laypnr openroad verilator signoff
+MACHINE_TOOLS := gatesyn laypnr eqcheck openroad verilator klayout signoff
 
 .PHONY: check-tools
 check-tools:
@@ -56,3 +57,4 @@ check-tools:
 	done
 	@echo "$(SYNTH_VERSION)"
 	@echo "$(PNR_VERSION)"
+	@echo "$(EQUIV_VERSION)"
