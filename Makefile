@@ -49,6 +49,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tb/sim.mk
 -include scripts/checks.mk
+include tools/equiv.mk
 
 .PHONY: synth floorplan place bench signoff-ci early check-floorplan ci signoff clean
 
@@ -79,8 +80,10 @@ signoff: final
 # CI
 # ======================================================================
 
-# Every stage and check, in order, stopping at the first that fails
-CI_STEPS := check-tools synth floorplan place bench signoff-ci early check-floorplan
+# Every stage and check, in order, stopping at the first that fails. The
+# placed design is checked before the longer routing stages start.
+CI_STEPS := check-tools synth floorplan place bench signoff-ci early check-floorplan \
+            cts route eco final route-gate equiv
 
 ci:
 	@passed=0; \

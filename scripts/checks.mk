@@ -286,8 +286,7 @@ route-gate-bad: $(ROUTE_DB)
 	  >> $(ROUTE_BAD_DIR)/drc.rpt; \
 	echo "[INFO DRT-0199]   Number of violations = $$((count + 1))." > $(ROUTE_BAD_DIR)/route.log
 	@sed -E 's/^(fast +hold +)[-0-9.]+/\1-0.050/' $(ROUTE_TIMING) > $(ROUTE_BAD_DIR)/summary.rpt
-	@$(call route_check,$(ROUTE_BAD_DIR)/6_final.odb,$(ROUTE_BAD_DIR)/drc.rpt,$(ROUTE_BAD_DIR)/route.log,$(ROUTE_BAD_DIR)/summary.rpt,$(ROUTE_BAD_DIR)/check_route.rpt) > /dev/null; \
-	grep -E '^FAIL|^ROUTE' $(ROUTE_BAD_DIR)/check_route.rpt; \
+	@$(call route_check,$(ROUTE_BAD_DIR)/6_final.odb,$(ROUTE_BAD_DIR)/drc.rpt,$(ROUTE_BAD_DIR)/route.log,$(ROUTE_BAD_DIR)/summary.rpt,$(ROUTE_BAD_DIR)/check_route.rpt); \
 	for key in route-unrouted route-supply route-drc route-hold; do \
 	  grep -q "^FAIL *$$key " $(ROUTE_BAD_DIR)/check_route.rpt || { echo "route-gate-bad: $$key passed a bad input"; exit 1; }; \
 	done; \
