@@ -77,8 +77,8 @@ scan-shift: checks-netlist
 scan-shift-bad: checks-netlist
 	@test -r $(SCAN_ORDER) || { echo "no chain order at $(SCAN_ORDER)"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
-	line=$$(grep -n '^chain 10$$' $(SCAN_ORDER) | cut -d: -f1); \
-	sed "$$((line - 1))d" $(SCAN_ORDER) > $(SCAN_DIR)/bad_order.txt
+	line=$$(awk '/^chain /{chain = $$2} chain == 9 && NF == 1 {last = NR} END {print last}' $(SCAN_ORDER)); \
+	sed "$${line}d" $(SCAN_ORDER) > $(SCAN_DIR)/bad_order.txt
 	@python3 scripts/check_scan_chains.py $(CHECKS_NETLIST) $(SCAN_DIR)/bad_order.txt \
 	  --lengths $(SCAN_DIR)/bad_lengths.hex | grep -E 'FAIL|chains:'; \
 	$(call failed,$${PIPESTATUS[0]},scan-shift-bad trace)
