@@ -131,6 +131,7 @@ compares, so B1 still passes with any fault that March C- finds first,
 which covers every stuck-at, transition and coupling fault between two
 cells. It needs a monitor of the data at the BIST pins, which the model
 could pass to the bench only through a package in a bench file of its own.
+The model now checks the BIST sequence itself, which catches it (section 5).
 
 Mutant 98 adds read reservations to steps that make no basis access. The
 refresh took 20,225 cycles in the workload run with and without it, and
@@ -146,3 +147,82 @@ runs with no earlier failure.
 
 The interface document now says that BIST_FAIL's macro and address fields
 have a meaning only while valid is 1.
+
+5. Pass sequence at the macro pins
+==================================
+
+Mutant 4 writes and compares the inverse checkerboard at B1, which shows
+only in the data at the macro's BIST pins. The model now follows each BIST
+run of its own macro at those pins and checks every write against the
+background of plan section 8.1. A run is followed from a rise of
+``A_BIST_EN`` that the model saw at a clock edge. From there, each access
+with ``A_BIST_MEN`` high must be the next operation of the 14 elements of
+March C-, checkerboard and alternate bits, at the next of the macro's 512 or
+256 words in the element's direction, and each write must carry the
+element's background. Word a of the checkerboard holds a[1] xor a[0] in
+every bit, bit j of the alternate bits holds j mod 2, and the inverse
+elements hold the complements. An access after the last read of a run is
+an error too. A fall of ``A_BIST_EN`` ends the run without a check, because
+``rst_n`` abandons runs.
+
+The elements are told apart by their place in the run, since half of the
+checkerboard words are solid and look like March C- data. The previous
+level of ``A_BIST_EN`` starts high in the model, so a macro found enabled
+at power-up is not taken for a run. Random stimulus that never starts BIST
+cannot produce the 10N accesses of March C- in order, so the data check
+never begins there.
+
+The check was seen to fail on three bad inputs. Mutant 4 was caught in
+the ``bist`` run of the mutants check, and two altered copies of the RTL,
+built under ``build/hE/scratch``, failed ``bist`` as well:
+
+.. code-block:: text
+
+   mutant 4:           u_basis_mem.gen_macro[1].u_ram.u_macro.u_model: BIST write of ffffffffffffffff to word 0 in 'up w CB', expected 0000000000000000
+   element 3 counts up: u_basis_mem.gen_macro[0].u_ram.u_macro.u_model: BIST read of word 0 out of sequence, expected read of word 511 in 'down r0 w1'
+   a 15th element:     u_basis_mem.gen_macro[0].u_ram.u_macro.u_model: BIST access to word 0 after the last element
+
+A copy of the model that printed each completed run showed every run that
+finished followed in full on all 22 macros: 1 in ``bist``, 1 in
+``bist_stream``, 3 in ``bist_fault`` and 7 in ``resets``. The other 9 runs
+of ``resets`` are abandoned by ``rst_n`` pulses.
+
+``signoff run --only design,bench,gatesim,mutants,rtl -j 4`` passed on the
+committed configuration with the changed model (design 14 items, bench 12,
+gatesim 16, logic check 7), while a whole sign-off run shared the machine:
+
+.. code-block:: text
+
+   PASS  gatesim      16 of 16 items passed, 394 s
+   PASS  rtl          7 of 7 items passed, 597 s
+   PASS  mutants      2 of 2 items passed, 602 s
+   note: survivor 98 (control): rtl/solver_ctrl.sv:618: the value after 'MODE_UPDATE, MODE_INNER: begin' stuck at 1, in the logic of u_solver.u_ctrl.basis_table
+
+The figures are compared in the table below.
+
+.. table:: Mutants with the pass sequence check
+
+   ===================== =============== ===============
+   Figure                Before          With the check
+   ===================== =============== ===============
+   Mutants, all          29 of 30        30 of 30
+   Mutants, control      19 of 20        19 of 20
+   Survivors             4 98            98
+   Bench simulation      6.6 s           7.8 s
+   ===================== =============== ===============
+
+Mutant 98 gives read reservations to norm and taper steps, which make no
+basis access. The functional accesses of all 22 macros were logged through
+a copy of the model on the flattened netlist of the mutants check, for the
+eight runs with and without the mutant. They differ in ``workload``,
+``nulls`` and ``bist_stream``, where the phantom reservations hold back
+later steps by a few cycles, and they are identical in
+``commits``, ``resets`` and ``frames``. The last shadow weight write of a
+full refresh comes 6 cycles later (cycle 20,491 of ``workload`` instead of
+20,485), yet the new set still reaches the outputs on the same cycle, with
+``refresh_cycles`` 20,225, because the bank swap waits for a frame start.
+Plan section 4 fixes neither the issue cycle of a step nor the length of a
+refresh, only the bound of 47,250 lane cycles, which the mutant meets at
+40,450. No rule of the specification is broken at the pins, so
+mutant 98 remains a survivor. Only a recorded schedule of the present RTL
+would catch it, and that would test the RTL against itself.
