@@ -99,7 +99,7 @@ ci:
 	echo "$$passed passed, 0 failed"
 
 clean:
-	rm -rf build/nsb build/bench build/signoff build/stamps
+	rm -rf build/nsb build/bench build/signoff build/stamps build/handoff
 
 # ======================================================================
 # Layout picture for the README

@@ -29,8 +29,9 @@ the planned cell area it is about 3,050 by 1,905 um.
 -----------------------
 
 The stream pins are grouped as listed below. The exact order, with the pin
-positions, is written by the floorplan script and delivered with the views,
-and the channelizer and the synthesis bank route to that file.
+positions, is written from the routed layout by ``make handoff`` and
+delivered with the views (section 6), and the channelizer and the
+synthesis bank route to those files.
 
 .. table:: Stream pins
 
@@ -141,23 +142,60 @@ Interface, section 5.3). Streaming goes on during a run, with zero outputs.
 6. Views
 ========
 
-The hand-off views are listed below.
+The hand-off views are listed below. All are written from the routed
+layout.
 
 .. table:: Hand-off views
 
-   ============ ====================================================================
-   View         Content
-   ============ ====================================================================
-   GDS          Layout of the block with the SRAM macros merged in
-   LEF          Outline, pins, routing blockages and the TopMetal1 supply taps
-   Liberty      Port timing at the slow and fast corners, one view a corner
-   Netlist      Verilog netlist of the routed block, scan chains included
-   SPEF         Parasitics of the routed block, for flat timing of the chip
-   SDC          Constraints of the four modes, ``func``, ``bist``, ``shift`` and
-                ``capture``
-   Pin order    Order and positions of the stream and north pins
-   Scan chains  Order of each chain, from ``scan_in[c]`` to ``scan_out[c]``
-   ============ ====================================================================
+   ============ ======================= ===================================================
+   View         File                    Content
+   ============ ======================= ===================================================
+   GDS          ``nsb.gds``             Layout of the block with the SRAM macros merged in
+   LEF          ``nsb.lef``             Outline, pins, routing blockages and the TopMetal1
+                                        supply taps
+   Liberty      ``nsb_slow.lib``,       Port timing at the slow and fast corners, one view
+                ``nsb_fast.lib``        a corner
+   Netlist      ``nsb.v``               Verilog netlist of the routed block, scan chains
+                                        included, without fill and decap cells
+   Supplies     ``nsb_pg.v``            The same netlist with every cell and its supply
+                                        connections
+   SPEF         ``nsb.spef``            Parasitics of the routed block, for flat timing of
+                                        the chip at both corners
+   SDC          ``nsb_func.sdc``,       Constraints of the four modes, ``func``, ``bist``,
+                ``nsb_bist.sdc``,       ``shift`` and ``capture``
+                ``nsb_shift.sdc``,
+                ``nsb_capture.sdc``
+   Pin order    ``nsb_pins_west.csv``,  Order, edge, layer and position of the pins of each
+                ``nsb_pins_east.csv``,  edge
+                ``nsb_pins_north.csv``
+   Scan chains  ``nsb_scan_chains.txt`` Order of each chain, from ``scan_in[c]`` to
+                                        ``scan_out[c]``
+   View list    ``views.txt``           View, file name and SHA-256 checksum of each file
+   ============ ======================= ===================================================
+
+The corners of the Liberty views are those of the kit's libraries listed
+below. Each view is written with its own corner alone loaded, from the
+extracted parasitics and the ``func`` constraints without the driving cell
+on the inputs.
+
+.. table:: Liberty corners
+
+   ======== ======================== ========================
+   Corner   Standard cells           SRAM macros
+   ======== ======================== ========================
+   slow     1.08 V, 125 C            1.08 V, 125 C
+   fast     1.32 V, -40 C            1.32 V, -55 C
+   ======== ======================== ========================
+
+The kit's extraction rules hold one process model, so one SPEF file
+serves both corners. The SDC files are written flat from the routed
+layout, and their port delays name as reference pin the register clock pin
+nearest the mean clock arrival at both corners (section 4).
+
+Each pin-order file lists the pins of one edge, south to north on the
+west and east edges and west to east on the north edge. A position is the
+centre of the pin shape in um from the lower-left corner of the block in
+R0.
 
 7. Latency and alignment
 ========================

@@ -185,3 +185,127 @@ eco: $(LAYOUT_DIR)/6_4_eco.odb
 final: $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.png
 
 gds: final
+
+# ======================================================================
+# Hand-off views
+# ======================================================================
+
+HANDOFF_DIR     := build/handoff
+HANDOFF_MODES   := func bist shift capture
+HANDOFF_CORNERS := slow fast
+
+# Each view as KIND:FILE, in the order of the view list
+HANDOFF_VIEWS := GDS:nsb.gds LEF:nsb.lef \
+                 $(foreach corner,$(HANDOFF_CORNERS),Liberty:nsb_$(corner).lib) \
+                 Netlist:nsb.v Netlist:nsb_pg.v SPEF:nsb.spef \
+                 $(foreach mode,$(HANDOFF_MODES),SDC:nsb_$(mode).sdc) \
+                 Pins:nsb_pins_west.csv Pins:nsb_pins_east.csv Pins:nsb_pins_north.csv \
+                 Scan:nsb_scan_chains.txt
+HANDOFF_FILES := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(lastword $(subst :, ,$(view))))
+
+# Views written from the routed layout in one session
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF_DIR)/,nsb.lef nsb.v nsb_pg.v nsb.spef \
+                  nsb_pins_west.csv nsb_pins_east.csv nsb_pins_north.csv)
+
+# Mode func without the neighbours' driving cell, for the timing models
+HANDOFF_TIMING_SDC := $(HANDOFF_DIR)/timing/func.sdc $(HANDOFF_DIR)/timing/nsb.sdc
+
+# Run one hand-off script, with its logs beside the views and never in
+# the layout folder: $(call handoff_stage,LOG NAME,SCRIPT,VARIABLES)
+define handoff_stage
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(3) $(PNR) -log $(HANDOFF_DIR)/logs/$(1).log $(2) > /dev/null \
+	  || { tail -20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
+endef
+
+STAMP_handoff       = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_COMMON) flow/handoff.tcl
+STAMP_WORDS_handoff = $(PNR_VERSION)
+build/stamps/handoff.sha: $(LAYOUT_DIR)/6_final.odb
+
+STAMP_handoff_sdc       = $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/nsb.spef $(LAYOUT_COMMON) \
+                          flow/handoff_sdc.tcl constraints/nsb.sdc \
+                          $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
+STAMP_WORDS_handoff_sdc = $(PNR_VERSION)
+build/stamps/handoff_sdc.sha: $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/nsb.spef
+
+STAMP_handoff_lib       = $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/nsb.spef flow/settings.tcl \
+                          flow/handoff_lib.tcl $(HANDOFF_TIMING_SDC)
+STAMP_WORDS_handoff_lib = $(PNR_VERSION)
+build/stamps/handoff_lib.sha: $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/nsb.spef $(HANDOFF_TIMING_SDC)
+
+$(HANDOFF_LAYOUT) &: $(call stamp,handoff)
+	$(call handoff_stage,handoff,flow/handoff.tcl)
+	@grep -h '^handoff:' $(HANDOFF_DIR)/logs/handoff.log
+
+$(HANDOFF_DIR)/nsb_%.sdc: $(call stamp,handoff_sdc)
+	$(call handoff_stage,sdc_$*,flow/handoff_sdc.tcl,HANDOFF_SDC=constraints/$*.sdc HANDOFF_OUT=$@)
+
+# func.sdc sources nsb.sdc from its own folder, so the copy without the
+# driving cell stands beside a copy of func.sdc. The rule fails if the
+# line is not found or is written in another form.
+$(HANDOFF_TIMING_SDC) &: constraints/func.sdc constraints/nsb.sdc
+	@mkdir -p $(HANDOFF_DIR)/timing
+	sed '/^set_driving_cell /d' constraints/nsb.sdc > $(HANDOFF_DIR)/timing/nsb.sdc
+	@if grep -q set_driving_cell $(HANDOFF_DIR)/timing/nsb.sdc || \
+	    cmp -s constraints/nsb.sdc $(HANDOFF_DIR)/timing/nsb.sdc; then \
+	  echo "handoff: set_driving_cell not removed from nsb.sdc"; rm -f $(HANDOFF_TIMING_SDC); exit 1; \
+	fi
+	cp constraints/func.sdc $(HANDOFF_DIR)/timing/func.sdc
+
+$(HANDOFF_DIR)/nsb_%.lib: $(call stamp,handoff_lib)
+	$(call handoff_stage,lib_$*,flow/handoff_lib.tcl,HANDOFF_CORNER=$* \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/timing/func.sdc HANDOFF_OUT=$@)
+
+$(HANDOFF_DIR)/nsb.gds: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The chain order is written at stitching, and no later stage changes it
+$(HANDOFF_DIR)/nsb_scan_chains.txt: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/reports/scan_chains.txt $@
+
+$(HANDOFF_DIR)/views.txt: $(HANDOFF_FILES)
+	@for view in $(HANDOFF_VIEWS); do \
+	  file=$${view#*:}; \
+	  printf '%-8s %-22s %s\n' $${view%%:*} $$file $$(sha256sum < $(HANDOFF_DIR)/$$file | cut -c1-64); \
+	done > $@
+	@cat $@
+
+.PHONY: handoff handoff-check handoff-check-bad
+
+handoff: $(HANDOFF_DIR)/views.txt
+
+# ======================================================================
+# Hand-off check
+# ======================================================================
+
+# The views are read, never made, so the check starts no layout stage
+handoff-check:
+	@test -r $(HANDOFF_DIR)/views.txt || { echo "no view list at $(HANDOFF_DIR)/views.txt"; exit 1; }
+	python3 scripts/check_handoff.py $(HANDOFF_DIR)/views.txt | tee $(HANDOFF_DIR)/check.rpt; \
+	  exit $${PIPESTATUS[0]}
+
+# Views with in_i[5] left out of the LEF, out_set[2] and every clk arc
+# left out of the fast model, in_bin[3] twice in the west pin order and
+# out_data[100] left out of the east one. Each fault must fail.
+HANDOFF_BAD := $(HANDOFF_DIR)/bad
+
+handoff-check-bad:
+	@test -r $(HANDOFF_DIR)/views.txt || { echo "no view list at $(HANDOFF_DIR)/views.txt"; exit 1; }
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@for file in $(notdir $(HANDOFF_FILES)) views.txt; do \
+	  ln -s $(abspath $(HANDOFF_DIR))/$$file $(HANDOFF_BAD)/$$file; done
+	@cd $(HANDOFF_BAD) && rm nsb.lef nsb_fast.lib nsb_pins_west.csv nsb_pins_east.csv
+	sed '/^  PIN in_i\[5\]$$/,/^  END in_i\[5\]$$/d' $(HANDOFF_DIR)/nsb.lef > $(HANDOFF_BAD)/nsb.lef
+	sed -e '/^    pin("out_set\[2\]") {$$/,/^    }$$/d' -e 's/related_pin : "clk"/related_pin : "tck"/' \
+	  $(HANDOFF_DIR)/nsb_fast.lib > $(HANDOFF_BAD)/nsb_fast.lib
+	sed '/,in_bin\[3\],/p' $(HANDOFF_DIR)/nsb_pins_west.csv > $(HANDOFF_BAD)/nsb_pins_west.csv
+	sed '/,out_data\[100\],/d' $(HANDOFF_DIR)/nsb_pins_east.csv > $(HANDOFF_BAD)/nsb_pins_east.csv
+	@python3 scripts/check_handoff.py $(HANDOFF_BAD)/views.txt > $(HANDOFF_BAD)/check.rpt; \
+	status=$$?; grep -E '^FAIL|^HANDOFF' $(HANDOFF_BAD)/check.rpt; \
+	if [ $$status -eq 0 ]; then echo "handoff-check-bad: the check passed bad views"; exit 1; fi; \
+	for key in lef-pins liberty-ports liberty-clk pins-west pins-east; do \
+	  grep -q "^FAIL $$key " $(HANDOFF_BAD)/check.rpt || { echo "handoff-check-bad: $$key passed a bad view"; exit 1; }; \
+	done; \
+	echo "handoff-check-bad: the check failed the bad views, as it must"
