@@ -19,13 +19,15 @@ middle, the application strip along the east edge.
 
 ## Targets and results
 
-The figures below come from the layout of commit 7cb48e3 and its whole
-sign-off run (R07), the testbench on the RTL of commit 57ef775, and the
-project's checks on the routed netlist. Run R07 passed every check of the
-sign-off command and failed only on pending rows under which nothing
-failed any more. Those rows are removed at commit 62b08c3, whose whole run
-(R08) is to confirm SIGNOFF PASS; until it lands, the design is not
-signed off.
+The design is signed off: the whole sign-off run R08, on the configuration
+of commit 62b08c3 and the layout that the scripts of commit 7cb48e3 build,
+gave SIGNOFF PASS on 29 checks, and the project's checks on the routed
+netlist passed (runs/r08_signoff_pass.rst, with an excerpt of the report
+in runs/r08_signoff_excerpt.txt). The figures below come from that layout
+(runs R07 and R08), the testbench on the RTL of commit 57ef775, and the
+project's checks. Later commits change the bench's macro model, the
+hand-off views and CI, not the layout; a whole run on them (R09) was
+started when this was written.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -41,14 +43,14 @@ signed off.
 | Reset | no control output unknown after reset | none in 400 cycles (routed netlist) | met |
 | Macro ports | production test beyond BIST | every functional pin, both stuck-at values, one exception | met in part |
 | DRC, LVS | no marker, clean LVS | 0 markers, LVS clean (R07) | met |
-| Sign-off | SIGNOFF PASS | R07: all checks pass, stale pending rows; R08 running | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (R08) | met |
 
 ## Closed and open
 
 Closed: the specification, the review table (every finding with its test
 and result), the reference model, the RTL at two lanes, frozen at commit
 57ef775 (doc/plan.rst, section 13), the testbench (eight runs passing,
-mutants and coverage passing, two survivors listed in R06), the
+mutants and coverage passing, one survivor listed in R06), the
 constraints of the four modes, the flow from synthesis to GDS with timing
 met in every mode and corner and no router or DRC violation, and the
 project's checks on the routed netlist: chain check, scan shift, BIST
@@ -59,20 +61,19 @@ The block is one flat level with no hardened partition, so no timing
 across a hierarchy arises: the sign-off timing of the flat layout is the
 whole of it, and the IR limit is not shared with a lower level.
 
-Open:
-- The sign-off verdict of R08 (layout unchanged from R07).
+Open, or met with a reservation:
 - signoff/pending lists the locked IR limit, which bounds only the
   streaming load; memory BIST is heavier, and the project's IR script holds
   both loads to 2% at 1.25 times in its place.
 - Global routing ends with 1,910 gcell edges over the derated capacity,
   none over the track count (R07); detailed routing is clean.
 - The macro port test can't show a weight macro's A_MEN stuck at 1 in a
-  capture edge; mutants 4 and 98 survive (R06).
+  capture edge, and no ATPG patterns for the logic are delivered beyond it.
+- Mutant 98 survives: it delays some solver steps by a few cycles and
+  breaks no rule that the pins show (R06).
 - Hold margin is thin (+0.035 ns at fast).
-- CI runs the flow through placement; routing, the routed-layout gate and
-  the equivalence check of the routed netlist are being added.
-- The hand-off views (LEF, Liberty, SPEF, pin orders) have no make target
-  yet; the GDS, netlist and chain order are built.
+- Sign-off does not check metal density, and treats the macros as black
+  boxes in DRC and LVS.
 
 ## Use
 
@@ -82,7 +83,14 @@ The test command, which CI runs, is
 
 It synthesizes, places, runs the testbench, the sign-off command's lock,
 design, bench, mutant and coverage checks, its early check on the placed
-layout and the project's floorplan check. `make signoff` rebuilds the
+layout and the project's floorplan check, then builds the clock tree,
+routes, runs the ECO stage and writes the GDS, holds the routed database
+to the routing gate (no unrouted net, unconnected supply, router DRC
+violation or negative slack that signoff/pending doesn't list) and proves
+the routed netlist equal to the RTL with scan held off. `make handoff`
+writes the hand-off views (GDS, LEF, Liberty at slow and fast, netlists,
+SPEF, the SDC of the four modes, pin orders and chain order) into
+build/handoff. `make signoff` rebuilds the
 layout, runs the whole sign-off with its record and then the project's
 checks on the routed netlist (`make checks`; each has a `-bad` twin that
 must fail, run by `make checks-bad`).
