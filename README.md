@@ -87,7 +87,8 @@ layout and the project's floorplan check, then builds the clock tree,
 routes, runs the ECO stage and writes the GDS, holds the routed database
 to the routing gate (no unrouted net, unconnected supply, router DRC
 violation or negative slack that signoff/pending doesn't list) and proves
-the routed netlist equal to the RTL with scan held off. `make handoff`
+the routed netlist equal to the RTL with scan held off. From a clean clone
+with an empty home folder it took 13 minutes at commit 8b26ea4. `make handoff`
 writes the hand-off views (GDS, LEF, Liberty at slow and fast, netlists,
 SPEF, the SDC of the four modes, pin orders and chain order) into
 build/handoff. `make signoff` rebuilds the
@@ -105,7 +106,8 @@ equivalence tools listed in [tools/README.rst](tools/README.rst).
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog, one module a file |
-| tb/, tests/cases/ | Testbench and its generated cases |
+| tb/ | Testbench and the macro models it runs with |
+| tests/ | The bench's generated cases, and the netlist testbenches of the project's checks |
 | model/ | Bit-exact reference model |
 | constraints/ | Constraints by mode |
 | flow/ | Layout scripts, one a stage |
