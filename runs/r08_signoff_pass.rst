@@ -36,3 +36,24 @@ only with ``scan_en`` at 0.
 Not in this run: the macro model's check of the BIST sequence, which came
 later (commit cd902b6) and was run with ``--only design,bench,gatesim,
 mutants,rtl`` (all passed, 30 of 30 mutants caught).
+
+R09. Confirmation at the final scripts
+======================================
+
+``make signoff`` was run again at commit cab4963, which adds the macro
+model's BIST sequence check, the hand-off views, CI through routing and the
+ECO stage's date fix to R08. The ECO stage ran once more, because its
+script changed, and gave the same database. The run gave SIGNOFF PASS on
+29 checks again (90 minutes with the project's checks), and every
+project check passed, the macro port test included (19,584 bits, no
+mismatch). runs/signoff.csv came out unchanged.
+
+.. code-block:: text
+
+   SIGNOFF PASS nsb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SCAN SHIFT PASS
+   BIST NETLIST PASS
+   RESET X PASS: control outputs known for 400 cycles after reset
+   IR BOTH PASS
+   LATENCY PASS
+   MACRO PORT PASS

@@ -6,3 +6,4 @@ r04,78c3d74,route,0.744,0.0,0.050,1830,74324,5665400,119832,whole sign-off run: 
 r05,5cb73f6,route,0.528,0.0,0.068,,36880,5665400,118332,flow extraction only; structure passes; router markers all on supply vias
 r07,7cb48e3,signoff,0.747,0.0,0.035,1910,0,5665391,117052,whole sign-off run: every check passes; fails only on pending rows under which nothing fails; overflow is of derated capacity; router and KLayout DRC clean
 r08,62b08c3,signoff,0.747,0.0,0.035,1910,0,5665391,117052,SIGNOFF PASS on the layout of R07; 29 checks pass; project checks pass
+r09,cab4963,signoff,0.747,0.0,0.035,1910,0,5665391,117052,SIGNOFF PASS at the final layout and bench model; make signoff 90 min including the project checks, all passing

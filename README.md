@@ -25,9 +25,11 @@ gave SIGNOFF PASS on 29 checks, and the project's checks on the routed
 netlist passed (runs/r08_signoff_pass.rst, with an excerpt of the report
 in runs/r08_signoff_excerpt.txt). The figures below come from that layout
 (runs R07 and R08), the testbench on the RTL of commit 57ef775, and the
-project's checks. Later commits change the bench's macro model, the
-hand-off views and CI, not the layout; a whole run on them (R09) was
-started when this was written.
+project's checks. A second whole run (R09) at commit cab4963, with the
+final bench model, CI and hand-off views on the same layout, gave SIGNOFF
+PASS again, and the project's checks passed; the commits after it change
+only documents and the scan benches' shared harness, which those checks
+ran with.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
