@@ -218,7 +218,7 @@ define handoff_stage
 	  || { tail -20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
 endef
 
-STAMP_handoff       = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_COMMON) flow/handoff.tcl
+STAMP_handoff       = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_COMMON) flow/handoff.tcl flow/physical_cells.tcl
 STAMP_WORDS_handoff = $(PNR_VERSION)
 build/stamps/handoff.sha: $(LAYOUT_DIR)/6_final.odb
 

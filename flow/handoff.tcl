@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/procs.tcl
+source flow/physical_cells.tcl
 
 read_libraries
 read_db $::env(RESULTS_DIR)/6_final.odb
@@ -34,20 +35,7 @@ foreach bterm [$block getBTerms] {
 
 # Fill and decap cells have no signal pins and stay out of the timing
 # netlist. The netlist with supplies keeps them.
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signals 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr signals
-      }
-    }
-    if {$signals == 0} {
-      lappend physical [$master getName]
-    }
-  }
-}
+set physical [masters_without_signals $block]
 write_verilog -remove_cells $physical $out/nsb.v
 write_verilog -include_pwr_gnd $out/nsb_pg.v
 

@@ -49,7 +49,8 @@ checks-netlist:
 	@test -r $(CHECKS_DEF) || { echo "no layout at $(CHECKS_DEF)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
 	@if [ ! -s $(CHECKS_NETLIST) ] || [ $(CHECKS_DEF) -nt $(CHECKS_NETLIST) ] || \
-	    [ scripts/write_netlist.tcl -nt $(CHECKS_NETLIST) ]; then \
+	    [ scripts/write_netlist.tcl -nt $(CHECKS_NETLIST) ] || \
+	    [ flow/physical_cells.tcl -nt $(CHECKS_NETLIST) ]; then \
 	  echo "writing $(CHECKS_NETLIST) from $(CHECKS_DEF)"; \
 	  NETLIST_DEF=$(CHECKS_DEF) NETLIST_OUT=$(CHECKS_NETLIST) $(OPENROAD) -no_init -no_splash -threads 4 \
 	    -exit scripts/write_netlist.tcl > $(CHECKS_DIR)/netlist.log 2>&1 \

@@ -6,6 +6,7 @@
 # the layout and NETLIST_OUT the Verilog to write. Exits 1 on failure.
 
 source flow/settings.tcl
+source flow/physical_cells.tcl
 
 foreach name {NETLIST_DEF NETLIST_OUT} {
   if {![info exists ::env($name)]} {
@@ -40,22 +41,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # Fill, decap and other cells without signal pins stay out
-set physical {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[lsearch -exact $physical [$master getName]] >= 0} {
-    continue
-  }
-  set signals 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-      incr signals
-    }
-  }
-  if {$signals == 0} {
-    lappend physical [$master getName]
-  }
-}
+set physical [masters_without_signals $block]
 write_verilog -remove_cells $physical $::env(NETLIST_OUT)
 puts "netlist: [llength [$block getInsts]] instances, [llength $physical] masters without signal pins left out, to $::env(NETLIST_OUT)"
 exit 0
