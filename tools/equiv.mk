@@ -48,7 +48,7 @@ $(EQUIV_IN)/synth.v: $(SYNTH_NETLIST) scripts/remove_outputs.py
 	@mkdir -p $(EQUIV_IN)
 	python3 scripts/remove_outputs.py $< $@ $(EQUIV_REMOVED)
 
-$(EQUIV_IN)/routed.v: $(EQUIV_DEF) scripts/write_netlist.tcl scripts/remove_outputs.py
+$(EQUIV_IN)/routed.v: $(EQUIV_DEF) scripts/write_netlist.tcl flow/physical_cells.tcl scripts/remove_outputs.py
 	@mkdir -p $(EQUIV_IN)
 	NETLIST_DEF=$(EQUIV_DEF) NETLIST_OUT=$(EQUIV_DIR)/routed_ports.v $(OPENROAD) -no_init -no_splash \
 	  -threads 4 -exit scripts/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
