@@ -71,7 +71,8 @@
       "+test=bist_stream +seed=1",
       "+test=resets +seed=1",
       "+test=frames +seed=1",
-      "+test=bist_fault +seed=1 +sram_fault_1=1:90:37:1 +sram_fault_17=1:90:9:1 +sram_fault_8=1:12:20:0 +sram_fault_5=2:300:50:0"
+      "+test=bist_fault +seed=1 +sram_fault_1=1:90:37:1 +sram_fault_17=1:90:9:1 +sram_fault_8=1:12:20:0 +sram_fault_5=2:300:50:0",
+      "+test=refresh +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -234,6 +234,33 @@ commit beat to the first output beat that carries the new set, less the
 latency of 8. It therefore includes the wait for a frame start, at most 255
 cycles in continuous streaming.
 
+From an idle block, with no refresh running and no complete bank waiting,
+the step schedule of a refresh is fixed. It depends on the null count alone:
+not on the samples, the values of the set, dropped nulls, gaps in
+``in_valid``, or the phase of the commit among other beats. The exact
+refresh time T of each null count at ``SOLVER_LANES`` = 2 is given below.
+The first frame beat T or more cycles after the commit beat swaps the new
+set in, and a frame beat fewer than T cycles after it does not.
+
+.. table:: Refresh time from an idle block, two lanes
+
+   ========== ========== =================
+   Null count T, cycles  T x solver_lanes
+   ========== ========== =================
+   0          1,059      2,118
+   1          5,213      10,426
+   2          11,604     23,208
+   3          20,183     40,366
+   ========== ========== =================
+
+T is measured at the pins with ``in_valid`` and ``in_frame`` high on every
+beat after the commit beat: the first output beat that carries the new set
+then comes T + 8 cycles after the commit beat, and ``refresh_cycles`` is T
+with no wait for a frame start. The figures hold after ``rst_n`` and after an
+earlier refresh has been swapped in. A commit while a refresh runs, a
+complete bank waits or BIST runs starts its refresh later (interface
+document, section 4), so T holds for commits to an idle block only.
+
 5. Memories
 ===========
 

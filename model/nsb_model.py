@@ -393,6 +393,30 @@ def basis_words(cfg, k, basis=None):
 
 
 # ======================================================================
+# Refresh time
+# ======================================================================
+
+# Plan section 4.3: cycles from the commit beat to the first beat that can
+# swap the set in, for a commit to an idle block (no refresh running, no
+# complete bank waiting), by null count, for each lane count measured. The
+# step schedule depends on the null count alone. The bound is 184 lane
+# cycles a bin, refresh_cycles times solver_lanes at most 47,250.
+REFRESH_CYCLES = {
+    2: (1059, 5213, 11604, 20183),
+}
+REFRESH_LANE_CYCLES_MAX = 47250
+
+
+def refresh_cycles(null_count, lanes=2):
+    """Exact refresh time T of plan section 4.3, from an idle block."""
+    if lanes not in REFRESH_CYCLES:
+        raise ValueError(f"no refresh time recorded for {lanes} solver lanes")
+    if not 0 <= null_count <= NULLS:
+        raise ValueError(f"null count {null_count} is not 0 to {NULLS}")
+    return REFRESH_CYCLES[lanes][null_count]
+
+
+# ======================================================================
 # Sets and bank swap
 # ======================================================================
 
@@ -400,9 +424,11 @@ class FrameModel:
     """Staging, pending and running sets and the two weight banks.
 
     Events are given in beat order. A frame beat calls frame() before its
-    own sample(), because the swap takes effect at that beat. The refresh
-    time is not fixed at this level, so the testbench calls refresh_done()
-    where the block finishes its refresh.
+    own sample(), because the swap takes effect at that beat. This model
+    counts no cycles, so the testbench calls refresh_done() where the block
+    finishes its refresh. For a commit to an idle block that is
+    refresh_cycles(null count) cycles after the commit beat (plan section
+    4.3).
     """
 
     def __init__(self):
@@ -901,6 +927,15 @@ def test_frames(test):
     test.check(active_weights_match(second) == (5, True), "restarted set swapped in")
 
 
+def test_refresh_time(test):
+    for lanes, times in REFRESH_CYCLES.items():
+        test.check(len(times) == NULLS + 1 and list(times) == sorted(set(times)),
+                   f"refresh time grows with the null count, {lanes} lanes")
+        test.check(all(t * lanes <= REFRESH_LANE_CYCLES_MAX for t in times),
+                   f"refresh time within 184 lane cycles a bin, {lanes} lanes",
+                   f"{max(times) * lanes} lane cycles")
+
+
 def selftest():
     test = SelfTest()
     for case in (test_constants, test_cordic, test_registers, test_random, test_drop,
@@ -915,6 +950,7 @@ def selftest():
 
     test.run(test_width_guard)
     test.run(test_frames)
+    test.run(test_refresh_time)
     print()
     print(f"{'FAILED' if test.failures else 'PASSED'}: {test.failures} failures")
     return 1 if test.failures else 0
