@@ -40,7 +40,10 @@ set report [open $reports/6_4_eco_before.rpt a]
 puts $report "violations: $found"
 close $report
 
-set repair 0
+# Extraction takes about 0.06 ns of hold from the SRAM data inputs that
+# the tree stage left at the margin, so hold is repaired up to the margin
+# again here, where setup has over 0.5 ns to spare
+set repair [expr {[sta::worst_slack_cmd min] < $HOLD_MARGIN}]
 dict for {kind count} $found {
   if {$count > 0} {
     set repair 1
