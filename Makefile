@@ -51,7 +51,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 include tools/equiv.mk
 
-.PHONY: synth floorplan place bench signoff-ci early check-floorplan ci signoff clean
+.PHONY: synth floorplan place bench signoff-ci early check-floorplan ci signoff signoff-record clean
 
 synth: $(SYNTH_NETLIST)
 
@@ -68,13 +68,22 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 # The whole sign-off: the layout rebuilt from the committed files, the
-# sign-off command with its record, and the project's own netlist checks,
-# which run even when the command fails
+# sign-off command at the release bars, compared with the committed
+# record, the project's own netlist checks with their bad twins, and the
+# hand-off views read back. Each step runs even when one before it fails.
 signoff: final
 	@status=0; \
-	signoff run $(CONFIG) --record --out build/signoff/$(DESIGN_NAME) || status=1; \
+	signoff run $(CONFIG) --release --out build/signoff/$(DESIGN_NAME) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-bad || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-check || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
 	exit $$status
+
+# The sign-off command once more on the same layout, writing its figures
+# to runs/signoff.csv, which the record check of later runs compares with
+signoff-record: final
+	signoff run $(CONFIG) --record --out build/signoff/record
 
 # ======================================================================
 # CI
@@ -111,3 +120,46 @@ LAYOUT_PICTURE ?= $(LAYOUT_DIR)/5_place.png
 .PHONY: picture
 picture: $(LAYOUT_PICTURE)
 	convert $(LAYOUT_PICTURE) -resize 640x -colors 16 -strip doc/layout.png
+
+# ======================================================================
+# Congestion of the final global route
+# ======================================================================
+
+# The overflowing gcell edges drawn over the floorplan, committed with
+# this rule, and the tracks that the detailed route leaves free at the
+# 25 hottest of them
+CONGESTION_REPORT := $(LAYOUT_DIR)/reports/6_2_congestion_repair.rpt
+SRAM_LEFS         := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef)
+
+.PHONY: congestion
+congestion:
+	@test -r $(LAYOUT_DIR)/6_final.def || { echo "no routed layout at $(LAYOUT_DIR)/6_final.def"; exit 1; }
+	python3 scripts/congestion_picture.py $(LAYOUT_DIR)/6_final.def $(CONGESTION_REPORT) doc/congestion.png $(SRAM_LEFS)
+	python3 scripts/route_margin.py $(LAYOUT_DIR)/6_final.def $(CONGESTION_REPORT) 25 $(SRAM_LEFS) \
+	  | tee $(LAYOUT_DIR)/reports/route_margin.rpt; exit $${PIPESTATUS[0]}
+
+# ======================================================================
+# Sign-off excerpts
+# ======================================================================
+
+# The worst setup and hold path of each mode at slow and fast, from the
+# sign-off run's own reports, and the clock figures of the routed
+# database with that run's parasitics, one corner a session
+SIGNOFF_RUN   ?= build/signoff/$(DESIGN_NAME)
+EXCERPTS_DIR  := build/excerpts
+CORNER_slow   := slow_1p08V_125C
+CORNER_fast   := fast_1p32V_m40C
+
+.PHONY: excerpts
+excerpts:
+	@mkdir -p $(EXCERPTS_DIR)
+	python3 scripts/path_excerpt.py $(SIGNOFF_RUN) > $(EXCERPTS_DIR)/paths.txt \
+	  || { cat $(EXCERPTS_DIR)/paths.txt; exit 1; }
+	@set -e; for corner in slow fast; do \
+	  CLOCK_ODB=$(LAYOUT_DIR)/6_final.odb CLOCK_CORNER=$$corner \
+	  CLOCK_SPEF=$(SIGNOFF_RUN)/parasitics/$$([ $$corner = slow ] && echo $(CORNER_slow) || echo $(CORNER_fast)).spef \
+	    $(PNR) scripts/clock_figures.tcl > $(EXCERPTS_DIR)/clock_$$corner.log 2>&1 \
+	    || { tail -5 $(EXCERPTS_DIR)/clock_$$corner.log; exit 1; }; \
+	done
+	@grep -h '^CLOCK' $(EXCERPTS_DIR)/clock_slow.log $(EXCERPTS_DIR)/clock_fast.log | tee $(EXCERPTS_DIR)/clocks.txt
+	@head -17 $(EXCERPTS_DIR)/paths.txt

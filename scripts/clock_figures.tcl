@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------
+# clock_figures.tcl    Clock insertion delay and skew of the routed nsb
+# ----------------------------------------------------------------------
+
+# Usage: run by the layout tool with CLOCK_ODB (the routed database),
+# CLOCK_SPEF (the sign-off run's parasitics of one corner) and
+# CLOCK_CORNER (slow or fast). One corner a session, because with
+# both loaded the fast figures would take slow delays. Exits 1 on failure.
+
+source flow/settings.tcl
+
+foreach name {CLOCK_ODB CLOCK_SPEF CLOCK_CORNER} {
+  if {![info exists ::env($name)]} {
+    puts "CLOCK FAIL: $name is not set"
+    exit 1
+  }
+}
+set corner $::env(CLOCK_CORNER)
+switch $corner {
+  slow    { set libraries $LIB_FILES }
+  fast    { set libraries $FAST_LIB_FILES }
+  default { puts "CLOCK FAIL: no corner $corner"; exit 1 }
+}
+foreach lib $libraries {
+  read_liberty $lib
+}
+read_db $::env(CLOCK_ODB)
+read_spef $::env(CLOCK_SPEF)
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# ======================================================================
+# Arrivals
+# ======================================================================
+
+# Late arrival of the rising transition at a clock pin, less the time of
+# the clock edge that causes it, in ns. Every register here takes the
+# rising transition at its pin, and one behind an inverter gets it from
+# the clock's fall, half a period on.
+proc late_arrival {pin clock} {
+  with_output_to_variable text {report_arrival -digits 6 $pin}
+  set number {[0-9]+\.[0-9]+}
+  if {[regexp "\\($clock \\^\\) r $number:($number)" $text match late]} {
+    return $late
+  }
+  if {[regexp "\\($clock v\\) r $number:($number)" $text match late]} {
+    return [expr {$late - [get_property [get_clocks $clock] period] / 2.0}]
+  }
+  puts "CLOCK FAIL: no $clock arrival at [get_full_name $pin]: $text"
+  exit 1
+}
+
+proc arrivals {pins clock} {
+  lmap pin $pins {late_arrival $pin $clock}
+}
+
+proc spread {values} {
+  set sorted [lsort -real $values]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  list [lindex $sorted 0] [expr {$total / [llength $values]}] [lindex $sorted end]
+}
+
+# ======================================================================
+# Figures
+# ======================================================================
+
+set macro_pins [get_pins -hierarchical */A_CLK]
+if {[llength $macro_pins] != 22} {
+  puts "CLOCK FAIL: [llength $macro_pins] macro clock pins, expected 22"
+  exit 1
+}
+
+foreach clock {clk tck} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {![[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  set registers [arrivals $pins $clock]
+  if {[llength $registers] == 0} {
+    puts "CLOCK FAIL: no register clock pin of $clock"
+    exit 1
+  }
+  lassign [spread $registers] low mean high
+  puts [format "CLOCK %-4s %-5s registers %6d  insertion min %.3f mean %.3f max %.3f ns  skew %.3f ns" \
+    $clock $corner [llength $registers] $low $mean $high [expr {$high - $low}]]
+  if {$clock eq "clk"} {
+    lassign [spread [arrivals $macro_pins clk]] macro_low macro_mean macro_high
+    puts [format "CLOCK %-4s %-5s macros    %6d  insertion min %.3f mean %.3f max %.3f ns  offset %.3f ns" \
+      $clock $corner [llength $macro_pins] $macro_low $macro_mean $macro_high [expr {$mean - $macro_mean}]]
+  }
+}
+exit 0
