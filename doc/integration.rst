@@ -150,6 +150,10 @@ layout.
    ============ ======================= ===================================================
    View         File                    Content
    ============ ======================= ===================================================
+   DEF          ``nsb.def``             Routed layout of the block: die area, pins, cells,
+                                        wires and supply grid
+   Database     ``nsb.odb``             Routed design as saved by the layout flow, readable
+                                        by the same router version only
    GDS          ``nsb.gds``             Layout of the block with the SRAM macros merged in
    LEF          ``nsb.lef``             Outline, pins, routing blockages and the TopMetal1
                                         supply taps
@@ -196,6 +200,31 @@ Each pin-order file lists the pins of one edge, south to north on the
 west and east edges and west to east on the north edge. A position is the
 centre of the pin shape in um from the lower-left corner of the block in
 R0.
+
+Tools other than the router take the routed layout from the DEF view. The
+scan chain file holds a line ``chain c`` for each chain, followed by its
+elements from ``scan_in[c]`` on, one a line: a scan flop by its instance
+name, and a lockup latch or the output gate by ``lockup`` or ``gate`` and
+its instance name.
+
+Before hand-off every view is read back by ``make handoff-check``, which
+compares the views below and fails on any line it can't read.
+
+.. table:: Hand-off check
+
+   ============================== ==========================================================
+   Views                          Compared
+   ============================== ==========================================================
+   View list                      Every required view listed, present and with its checksum
+   LEF, DEF, Liberty, netlist,    Port names and directions, pin shapes, die size and
+   pin order                      design name
+   Scan chains, netlist           Each chain traced in the netlist from ``scan_in[c]``
+                                  through scan inputs, lockup latches and buffers to the
+                                  AND gate with ``test_mode`` before ``scan_out[c]``,
+                                  element by element
+   SDC, netlist                   Clocks, uncertainties, the port budgets of section 4 and
+                                  their reference pins, and the case values of each mode
+   ============================== ==========================================================
 
 7. Latency and alignment
 ========================

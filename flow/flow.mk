@@ -195,7 +195,7 @@ HANDOFF_MODES   := func bist shift capture
 HANDOFF_CORNERS := slow fast
 
 # Each view as KIND:FILE, in the order of the view list
-HANDOFF_VIEWS := GDS:nsb.gds LEF:nsb.lef \
+HANDOFF_VIEWS := DEF:nsb.def Database:nsb.odb GDS:nsb.gds LEF:nsb.lef \
                  $(foreach corner,$(HANDOFF_CORNERS),Liberty:nsb_$(corner).lib) \
                  Netlist:nsb.v Netlist:nsb_pg.v SPEF:nsb.spef \
                  $(foreach mode,$(HANDOFF_MODES),SDC:nsb_$(mode).sdc) \
@@ -260,6 +260,14 @@ $(HANDOFF_DIR)/nsb.gds: $(LAYOUT_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(HANDOFF_DIR)/nsb.def: $(LAYOUT_DIR)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/nsb.odb: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
 # The chain order is written at stitching, and no later stage changes it
 $(HANDOFF_DIR)/nsb_scan_chains.txt: $(LAYOUT_DIR)/6_final.odb
 	@mkdir -p $(@D)
@@ -286,26 +294,57 @@ handoff-check:
 	python3 scripts/check_handoff.py $(HANDOFF_DIR)/views.txt | tee $(HANDOFF_DIR)/check.rpt; \
 	  exit $${PIPESTATUS[0]}
 
-# Views with in_i[5] left out of the LEF, out_set[2] and every clk arc
-# left out of the fast model, in_bin[3] twice in the west pin order and
-# out_data[100] left out of the east one. Each fault must fail.
+# Bad views, each fault in a copy of one view:
+#   LEF        in_i[5] left out, tap_tdo turned into an input
+#   Liberty    fast model without out_set[2] and clk arcs, out_valid an input
+#   Pins       in_bin[3] twice on the west edge, out_data[100] left out east
+#   Scan       first two flops of chain 0 swapped
+#   SDC        clk at 20 ns in shift, 2.6 ns into in_i[5] in func, no max
+#              output delay on out_data[7] in bist, a clock latency that
+#              the check does not read in capture
+#   DEF        die 1900 um high, in_q[3] renamed
+#   Database   the first 64 kB of the DEF
+# Each fault must fail under its key, and with the file or pin given
+# after @ in its line.
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
+HANDOFF_BAD_FAULTS := lef-pins lef-pins@tap_tdo liberty-ports liberty-ports@out_valid liberty-clk \
+                      pins-west pins-east scan-chains \
+                      sdc-clocks@nsb_shift.sdc sdc-budgets@nsb_func.sdc sdc-budgets@nsb_bist.sdc \
+                      sdc@nsb_capture.sdc def-die def-pins database
 
 handoff-check-bad:
 	@test -r $(HANDOFF_DIR)/views.txt || { echo "no view list at $(HANDOFF_DIR)/views.txt"; exit 1; }
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	@for file in $(notdir $(HANDOFF_FILES)) views.txt; do \
 	  ln -s $(abspath $(HANDOFF_DIR))/$$file $(HANDOFF_BAD)/$$file; done
-	@cd $(HANDOFF_BAD) && rm nsb.lef nsb_fast.lib nsb_pins_west.csv nsb_pins_east.csv
-	sed '/^  PIN in_i\[5\]$$/,/^  END in_i\[5\]$$/d' $(HANDOFF_DIR)/nsb.lef > $(HANDOFF_BAD)/nsb.lef
+	@cd $(HANDOFF_BAD) && rm nsb.lef nsb_fast.lib nsb_pins_west.csv nsb_pins_east.csv \
+	  nsb_scan_chains.txt nsb_shift.sdc nsb_func.sdc nsb_bist.sdc nsb_capture.sdc nsb.def nsb.odb
+	sed -e '/^  PIN in_i\[5\]$$/,/^  END in_i\[5\]$$/d' \
+	    -e '/^  PIN tap_tdo$$/,/^  END tap_tdo$$/s/DIRECTION OUTPUT/DIRECTION INPUT/' \
+	  $(HANDOFF_DIR)/nsb.lef > $(HANDOFF_BAD)/nsb.lef
 	sed -e '/^    pin("out_set\[2\]") {$$/,/^    }$$/d' -e 's/related_pin : "clk"/related_pin : "tck"/' \
+	    -e '/^    pin("out_valid") {$$/,/^    }$$/s/direction : output;/direction : input;/' \
 	  $(HANDOFF_DIR)/nsb_fast.lib > $(HANDOFF_BAD)/nsb_fast.lib
 	sed '/,in_bin\[3\],/p' $(HANDOFF_DIR)/nsb_pins_west.csv > $(HANDOFF_BAD)/nsb_pins_west.csv
 	sed '/,out_data\[100\],/d' $(HANDOFF_DIR)/nsb_pins_east.csv > $(HANDOFF_BAD)/nsb_pins_east.csv
+	sed '2{h;d};3G' $(HANDOFF_DIR)/nsb_scan_chains.txt > $(HANDOFF_BAD)/nsb_scan_chains.txt
+	sed 's/^create_clock -name clk -period 40.0000 /create_clock -name clk -period 20.0000 /' \
+	  $(HANDOFF_DIR)/nsb_shift.sdc > $(HANDOFF_BAD)/nsb_shift.sdc
+	sed 's/^set_input_delay 3.1000 \(.* -max .*{in_i\[5\]}\]\)$$/set_input_delay 2.6000 \1/' \
+	  $(HANDOFF_DIR)/nsb_func.sdc > $(HANDOFF_BAD)/nsb_func.sdc
+	sed '/^set_output_delay .* -max .*{out_data\[7\]}\]$$/d' \
+	  $(HANDOFF_DIR)/nsb_bist.sdc > $(HANDOFF_BAD)/nsb_bist.sdc
+	{ cat $(HANDOFF_DIR)/nsb_capture.sdc; echo 'set_clock_latency -source 0.5 [get_clocks {clk}]'; } \
+	  > $(HANDOFF_BAD)/nsb_capture.sdc
+	sed -e 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) [0-9]* ) ;$$/DIEAREA ( 0 0 ) ( \1 1900000 ) ;/' \
+	    -e 's/^    - in_q\[3\] + NET /    - in_q[30] + NET /' $(HANDOFF_DIR)/nsb.def > $(HANDOFF_BAD)/nsb.def
+	head -c 65536 $(HANDOFF_DIR)/nsb.def > $(HANDOFF_BAD)/nsb.odb
 	@python3 scripts/check_handoff.py $(HANDOFF_BAD)/views.txt > $(HANDOFF_BAD)/check.rpt; \
-	status=$$?; grep -E '^FAIL|^HANDOFF' $(HANDOFF_BAD)/check.rpt; \
+	status=$$?; grep -E '^FAIL|^HANDOFF' $(HANDOFF_BAD)/check.rpt | cut -c1-200; \
 	if [ $$status -eq 0 ]; then echo "handoff-check-bad: the check passed bad views"; exit 1; fi; \
-	for key in lef-pins liberty-ports liberty-clk pins-west pins-east; do \
-	  grep -q "^FAIL $$key " $(HANDOFF_BAD)/check.rpt || { echo "handoff-check-bad: $$key passed a bad view"; exit 1; }; \
+	for fault in $(HANDOFF_BAD_FAULTS); do \
+	  key=$${fault%%@*}; file=$${fault#$$key}; file=$${file#@}; \
+	  grep -q "^FAIL $$key .*$$file" $(HANDOFF_BAD)/check.rpt \
+	    || { echo "handoff-check-bad: $$key passed a bad view $$file"; exit 1; }; \
 	done; \
 	echo "handoff-check-bad: the check failed the bad views, as it must"

@@ -1,17 +1,32 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# check_handoff.py    Ports of the nsb hand-off views against each other
+# check_handoff.py    Every nsb hand-off view read back and compared
 # ----------------------------------------------------------------------
 
 """Usage: check_handoff.py VIEWS. VIEWS is the view list of the hand-off
 folder. Exits 1 on any failure."""
 
 import csv
+import hashlib
 import os
 import re
 import sys
 
 CLOCK = "clk"
+DESIGN = "nsb"
+
+# View list
+REQUIRED = {
+    "nsb.def": "DEF", "nsb.odb": "Database", "nsb.gds": "GDS", "nsb.lef": "LEF",
+    "nsb_slow.lib": "Liberty", "nsb_fast.lib": "Liberty",
+    "nsb.v": "Netlist", "nsb_pg.v": "Netlist", "nsb.spef": "SPEF",
+    "nsb_func.sdc": "SDC", "nsb_bist.sdc": "SDC", "nsb_shift.sdc": "SDC",
+    "nsb_capture.sdc": "SDC",
+    "nsb_pins_west.csv": "Pins", "nsb_pins_east.csv": "Pins",
+    "nsb_pins_north.csv": "Pins", "nsb_scan_chains.txt": "Scan",
+}
+# First bytes of a saved design database
+DATABASE_MAGIC = b"EHTABDAN"
 PIN_HEADER = ["order", "pin", "direction", "edge", "layer", "x_um", "y_um"]
 PIN_FILES = {
     "nsb_pins_west.csv": ("west", "y", lambda name: name.startswith("in_")),
@@ -19,6 +34,40 @@ PIN_FILES = {
     "nsb_pins_north.csv": ("north", "x",
                            lambda name: not name.startswith(("in_", "out_"))),
 }
+
+# Scan chain cells, with the kit's pin names: SCD is the scan input and
+# SCE the scan enable of a scan flop
+SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d+$")
+LOCKUP = "sg13g2_dllrq_1"
+OUTPUT_GATE = re.compile(r"sg13g2_and2_\d+$")
+BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
+INVERTER = re.compile(r"sg13g2_inv_")
+OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
+TEST_MODE = "u_tap.test_mode_q"
+BIST_ENABLE = "u_mbist.bist_en"
+
+# Clocks, modes and port budgets of the NSB Wideband Transmit Null Steerer
+# specification (sections 7.1 Clocks, 7.4 Modes, 12.1 Port budgets)
+MODES = ("func", "bist", "shift", "capture")
+PERIODS = {"clk": 7.692, "tck": 50.0}
+SHIFT_PERIOD = 40.0
+UNCERTAINTY = {"setup": 0.23, "hold": 0.05}
+STREAM_BUDGET = 3.1
+TAP_SHARE = 0.45
+SCAN_SHARE = 0.5
+UNTIMED = {"clk", "tck", "rst_n", "trst_n"}
+CASES = {
+    "func":    {"scan_en": 0, TEST_MODE: 0, BIST_ENABLE: 0},
+    "bist":    {"scan_en": 0, TEST_MODE: 0},
+    "shift":   {"scan_en": 1, TEST_MODE: 1},
+    "capture": {"scan_en": 0, TEST_MODE: 1},
+}
+TOLERANCE = 5e-4
+
+# SDC commands that constrain nothing these checks look at
+SDC_OTHER = {"set_propagated_clock", "set_max_delay", "set_min_delay", "set_false_path",
+             "set_multicycle_path", "set_driving_cell", "set_load", "set_max_fanout",
+             "set_max_transition", "set_timing_derate"}
 
 failed = False
 
@@ -39,6 +88,14 @@ def names(items, limit=6):
     return " ".join(items[:limit]) + more
 
 
+def bare(name):
+    return name.strip().lstrip("\\").strip()
+
+
+def close(value, wanted):
+    return value is not None and abs(value - wanted) <= TOLERANCE
+
+
 def bits(name, msb, lsb):
     if msb is None:
         return [name]
@@ -51,13 +108,14 @@ def bits(name, msb, lsb):
 # ======================================================================
 
 def read_views(path):
+    """(kind, file, SHA-256) of each line of the view list."""
     views = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
             if len(words) != 3 or not re.fullmatch(r"[0-9a-f]{64}", words[2]):
                 raise Unreadable(f"{path}:{number}: unparsed line")
-            views.append((words[0], words[1]))
+            views.append(tuple(words))
     if not views:
         raise Unreadable(f"{path} lists no view")
     return views
@@ -91,7 +149,7 @@ def read_netlist_ports(path):
 
 
 def read_lef_pins(path):
-    """{pin: (use, [(layer, x0, y0, x1, y1)])} of macro nsb."""
+    """{pin: (use, [(layer, x0, y0, x1, y1)], direction)} of macro nsb."""
     pins = {}
     pin = None
     layer = None
@@ -107,13 +165,15 @@ def read_lef_pins(path):
                 continue
             elif words[0] == "PIN" and pin is None:
                 pin = words[1]
-                pins[pin] = ["SIGNAL", []]
+                pins[pin] = ["SIGNAL", [], None]
             elif pin is None:
                 continue
             elif words[0] == "END" and len(words) == 2 and words[1] == pin:
                 pin = None
             elif words[0] == "USE":
                 pins[pin][0] = words[1]
+            elif words[0] == "DIRECTION":
+                pins[pin][2] = words[1].lower()
             elif words[0] == "LAYER":
                 layer = words[1]
             elif words[0] == "RECT":
@@ -130,8 +190,8 @@ def read_lef_pins(path):
 
 
 def read_liberty(path):
-    """Name of the first cell, and the timing groups of each of its pins
-    as {attribute: value}."""
+    """Name of the first cell, the timing groups of each of its pins as
+    {attribute: value}, and the direction of each pin."""
     with open(path) as handle:
         text = re.sub(r"/\*.*?\*/", lambda match: "\n" * match.group(0).count("\n"),
                       handle.read(), flags=re.S)
@@ -141,6 +201,7 @@ def read_liberty(path):
     stack = []
     cell = None
     pins = {}
+    directions = {}
     timing = None
     statement = ""
     for number, line in enumerate(text.splitlines(), 1):
@@ -171,6 +232,8 @@ def read_liberty(path):
         if match:
             if stack and stack[-1][0] == "timing":
                 timing[match.group(1)] = match.group(2).strip()
+            elif stack and stack[-1][0] == "pin" and match.group(1) == "direction":
+                directions[stack[-1][1]] = match.group(2).strip()
             statement = ""
             continue
         if not complex_.fullmatch(statement):
@@ -180,7 +243,7 @@ def read_liberty(path):
         raise Unreadable(f"{path}: the file ends inside a group")
     if cell is None:
         raise Unreadable(f"{path} holds no cell")
-    return cell, pins
+    return cell, pins, directions
 
 
 def read_pin_order(path):
@@ -200,20 +263,357 @@ def read_pin_order(path):
     return table
 
 
+def read_lef_size(path):
+    """(width, height) in um of macro nsb."""
+    in_macro = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ;").split()
+            if words[:1] == ["MACRO"]:
+                in_macro = words[1] == DESIGN
+            elif in_macro and words[:1] == ["SIZE"]:
+                if len(words) < 4 or words[2] != "BY":
+                    raise Unreadable(f"{path}: unparsed SIZE of macro {DESIGN}")
+                return float(words[1]), float(words[3])
+    raise Unreadable(f"{path}: macro {DESIGN} has no SIZE")
+
+
+def read_netlist(path):
+    """Instances of module nsb as {name: (master, {pin: net})}, and the
+    nets joined by assign statements as {net: net}."""
+    with open(path) as handle:
+        text = handle.read()
+    start = text.find(f"module {DESIGN} ")
+    start = text.find(");", start) if start >= 0 else -1
+    end = text.find("endmodule", start) if start >= 0 else -1
+    if start < 0 or end < 0:
+        raise Unreadable(f"{path} holds no module {DESIGN}")
+    instances = {}
+    aliases = {}
+    instance = re.compile(r"\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
+    connection = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
+    for statement in text[start + 2:end].split(";"):
+        words = statement.split()
+        if not words or words[0] in ("input", "output", "inout", "wire"):
+            continue
+        if words[0] == "assign":
+            left, _, right = statement.split("assign", 1)[1].partition("=")
+            aliases[bare(left)] = bare(right)
+            continue
+        match = instance.match(statement)
+        if not match:
+            raise Unreadable(f"{path}: unparsed statement {statement.strip()[:80]}")
+        master, name, body = match.groups()
+        pins = {}
+        for pin, net in connection.findall(body):
+            net = net.strip()
+            if net.startswith("{"):
+                for position, bit in enumerate(reversed(net.strip("{}").split(","))):
+                    pins[f"{pin}[{position}]"] = bare(bit)
+            elif net:
+                pins[pin] = bare(net)
+        instances[bare(name)] = (master, pins)
+    if not instances:
+        raise Unreadable(f"{path}: module {DESIGN} holds no instance")
+    return instances, aliases
+
+
+def read_scan_order(path):
+    """[[(kind, name)]] of each chain, kind flop, lockup or gate."""
+    chains = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "chain" and len(words) == 2 and words[1] == str(len(chains)):
+                chains.append([])
+            elif chains and line.startswith("  ") and len(words) == 1:
+                chains[-1].append(("flop", words[0].replace("\\", "")))
+            elif chains and line.startswith("  ") and len(words) == 2 \
+                    and words[0] in ("lockup", "gate"):
+                chains[-1].append((words[0], words[1].replace("\\", "")))
+            else:
+                raise Unreadable(f"{path}:{number}: unparsed line {line.strip()[:80]}")
+    if not chains:
+        raise Unreadable(f"{path} lists no chain")
+    return chains
+
+
+def read_def(path):
+    """Design name, units, die corners and {pin: (direction, use)}."""
+    design = units = die = declared = None
+    pins = {}
+    statement = []
+    inside = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if not inside:
+                if words[0] == "DESIGN" and len(words) >= 2:
+                    design = words[1]
+                elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = int(words[3])
+                elif words[0] == "DIEAREA":
+                    points = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                    if len(points) != 2:
+                        raise Unreadable(f"{path}:{number}: DIEAREA is not one rectangle")
+                    die = [(int(x), int(y)) for x, y in points]
+                elif words[0] == "PINS":
+                    declared = int(words[1])
+                    inside = True
+                continue
+            if words[:2] == ["END", "PINS"]:
+                break
+            statement += words
+            if not statement[-1].endswith(";"):
+                continue
+            if statement[0] != "-" or len(statement) < 2:
+                raise Unreadable(f"{path}:{number}: unparsed pin {' '.join(statement)[:80]}")
+            fields = dict(zip(statement[2:], statement[3:]))
+            pins[statement[1].replace("\\", "")] = (fields.get("DIRECTION"), fields.get("USE", "SIGNAL"))
+            statement = []
+        else:
+            raise Unreadable(f"{path} has no complete PINS section")
+    if None in (design, units, die):
+        raise Unreadable(f"{path} lacks DESIGN, UNITS or DIEAREA")
+    return design, units, die, declared, pins
+
+
+# ======================================================================
+# SDC
+# ======================================================================
+
+def tcl_words(text, where):
+    """Words of one Tcl command as (kind, text): kind literal for a bare
+    or braced word, command for a bracketed one."""
+    words = []
+    position = 0
+    while position < len(text):
+        char = text[position]
+        if char.isspace():
+            position += 1
+            continue
+        if char in "{[":
+            closing = "}" if char == "{" else "]"
+            depth = 0
+            end = position
+            while end < len(text):
+                if text[end] == char:
+                    depth += 1
+                elif text[end] == closing:
+                    depth -= 1
+                    if depth == 0:
+                        break
+                end += 1
+            if depth:
+                raise Unreadable(f"{where}: unbalanced {char}")
+            words.append(("literal" if char == "{" else "command", text[position + 1:end]))
+            position = end + 1
+            continue
+        end = position
+        while end < len(text) and not text[end].isspace():
+            end += 1
+        word = text[position:end]
+        if re.search(r'[\[\]{}$"\\]', word):
+            raise Unreadable(f"{where}: unparsed word {word}")
+        words.append(("literal", word))
+        position = end
+    return words
+
+
+def sdc_objects(word, where):
+    """(type, [names]) of a get_ports, get_pins or get_clocks query, or of
+    a list of them, or ('name', [word]) of a bare word."""
+    kind, text = word
+    if kind == "literal":
+        return "name", text.split()
+    inner = tcl_words(text, where)
+    if not inner or inner[0][0] != "literal":
+        raise Unreadable(f"{where}: unparsed object [{text[:60]}]")
+    command = inner[0][1]
+    if command == "current_design" and len(inner) == 1:
+        return "design", []
+    if command == "list":
+        parts = [sdc_objects(item, where) for item in inner[1:]]
+        types = {part[0] for part in parts}
+        if len(types) != 1:
+            raise Unreadable(f"{where}: mixed list [{text[:60]}]")
+        return types.pop(), [name for part in parts for name in part[1]]
+    if command in ("get_ports", "get_pins", "get_clocks") and inner[1:] and \
+            all(item[0] == "literal" and not item[1].startswith("-") for item in inner[1:]):
+        return command[4:], [name for item in inner[1:] for name in item[1].split()]
+    raise Unreadable(f"{where}: unparsed object [{text[:60]}]")
+
+
+def number(word):
+    try:
+        return float(word[1]) if word[0] == "literal" else None
+    except ValueError:
+        return None
+
+
+def read_sdc(path):
+    """Clocks, uncertainties, port delays and case values of a flat SDC."""
+    sdc = {"design": None, "clocks": {}, "uncertainty": {}, "delays": {}, "cases": {}}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    command = ""
+    start = 0
+    for index, line in enumerate(lines, 1):
+        if not command and (not line.strip() or line.lstrip().startswith("#")):
+            continue
+        if not command:
+            start = index
+        if line.endswith("\\"):
+            command += line[:-1] + " "
+            continue
+        command += line
+        if command.count("[") != command.count("]") or command.count("{") != command.count("}"):
+            command += " "
+            continue
+        read_sdc_command(sdc, tcl_words(command, f"{path}:{start}"), f"{path}:{start}")
+        command = ""
+    if command:
+        raise Unreadable(f"{path}:{start}: the file ends inside a command")
+    return sdc
+
+
+def read_sdc_command(sdc, words, where):
+    name = words[0][1] if words[0][0] == "literal" else ""
+    arguments = words[1:]
+
+    if name == "current_design" and len(arguments) == 1:
+        sdc["design"] = arguments[0][1]
+
+    elif name == "create_clock":
+        clock = {"period": None, "waveform": None, "ports": None}
+        position = 0
+        while position < len(arguments):
+            word = arguments[position]
+            if word == ("literal", "-name"):
+                clock["name"] = arguments[position + 1][1]
+                position += 1
+            elif word == ("literal", "-period"):
+                clock["period"] = number(arguments[position + 1])
+                position += 1
+            elif word == ("literal", "-waveform"):
+                clock["waveform"] = [float(edge) for edge in arguments[position + 1][1].split()]
+                position += 1
+            elif word[0] == "command" and clock["ports"] is None:
+                kind, clock["ports"] = sdc_objects(word, where)
+                if kind != "ports":
+                    raise Unreadable(f"{where}: clock on {kind}, not on a port")
+            else:
+                raise Unreadable(f"{where}: unparsed create_clock argument {word[1][:40]}")
+            position += 1
+        if clock["period"] is None or "name" not in clock or clock["name"] in sdc["clocks"]:
+            raise Unreadable(f"{where}: create_clock without a new name or a period")
+        sdc["clocks"][clock["name"]] = clock
+
+    elif name == "set_clock_uncertainty":
+        kinds = [word[1][1:] for word in arguments if word[1] in ("-setup", "-hold")]
+        rest = [word for word in arguments if word[1] not in ("-setup", "-hold")]
+        if len(rest) != 2 or number(rest[0]) is None:
+            raise Unreadable(f"{where}: unparsed set_clock_uncertainty")
+        kind, clocks = sdc_objects(rest[1], where)
+        if kind not in ("name", "clocks"):
+            raise Unreadable(f"{where}: clock uncertainty on {kind}")
+        for clock in clocks:
+            for check in kinds or ["setup", "hold"]:
+                sdc["uncertainty"][(clock, check)] = number(rest[0])
+
+    elif name in ("set_input_delay", "set_output_delay"):
+        delay = {"direction": name[4:-6], "clock": None, "fall": False, "reference": None}
+        sides = set()
+        value = ports = None
+        position = 0
+        while position < len(arguments):
+            word = arguments[position]
+            if word == ("literal", "-clock"):
+                kind, clocks = sdc_objects(arguments[position + 1], where)
+                if kind not in ("name", "clocks") or len(clocks) != 1:
+                    raise Unreadable(f"{where}: unparsed -clock")
+                delay["clock"] = clocks[0]
+                position += 1
+            elif word == ("literal", "-reference_pin"):
+                kind, pins = sdc_objects(arguments[position + 1], where)
+                if kind != "pins" or len(pins) != 1:
+                    raise Unreadable(f"{where}: unparsed -reference_pin")
+                delay["reference"] = pins[0]
+                position += 1
+            elif word in (("literal", "-min"), ("literal", "-max")):
+                sides.add(word[1][1:])
+            elif word == ("literal", "-clock_fall"):
+                delay["fall"] = True
+            elif word == ("literal", "-add_delay"):
+                pass
+            elif value is None and number(word) is not None:
+                value = number(word)
+            elif word[0] == "command" and ports is None:
+                kind, ports = sdc_objects(word, where)
+                if kind != "ports":
+                    raise Unreadable(f"{where}: {name} on {kind}")
+            else:
+                raise Unreadable(f"{where}: unparsed {name} argument {word[1][:40]}")
+            position += 1
+        if value is None or ports is None or delay["clock"] is None:
+            raise Unreadable(f"{where}: {name} without a value, a clock or ports")
+        for port in ports:
+            for side in sides or ("min", "max"):
+                sdc["delays"].setdefault(port, []).append(dict(delay, side=side, value=value))
+
+    elif name == "set_case_analysis" and len(arguments) == 2 and arguments[0][1] in ("0", "1"):
+        kind, objects = sdc_objects(arguments[1], where)
+        for item in objects:
+            sdc["cases"][(kind, item)] = int(arguments[0][1])
+
+    elif name in SDC_OTHER:
+        for word in arguments:
+            if word[0] == "command":
+                sdc_objects(word, where)
+
+    else:
+        raise Unreadable(f"{where}: unparsed command {name or words[0][1][:40]}")
+
+
 # ======================================================================
 # Checks
 # ======================================================================
 
 def check_views(folder, views):
-    missing = [file for _, file in views
+    listed = {file: kind for kind, file, _ in views}
+    absent = [file for file in REQUIRED if file not in listed]
+    extra = [file for file in listed if file not in REQUIRED]
+    kinds = [file for file, kind in REQUIRED.items() if listed.get(file, kind) != kind]
+    missing = [file for file in listed
                if not os.path.isfile(os.path.join(folder, file))
                or os.path.getsize(os.path.join(folder, file)) == 0]
-    report(not missing, "views",
-           f"{len(views)} files listed" + (f", missing or empty: {names(missing)}" if missing else ""))
+    detail = f"{len(views)} files listed, {len(REQUIRED)} required"
+    for label, items in (("not listed", absent), ("not required", extra),
+                         ("of another kind", kinds), ("missing or empty", missing)):
+        if items:
+            detail += f", {label}: {names(items)}"
+    report(not (absent or extra or kinds or missing), "views", detail)
+
+    changed = []
+    for _, file, digest in views:
+        if file in missing:
+            continue
+        sha = hashlib.sha256()
+        with open(os.path.join(folder, file), "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 22), b""):
+                sha.update(block)
+        if sha.hexdigest() != digest:
+            changed.append(file)
+    report(not changed, "views-sha256", f"{len(views) - len(missing)} checksums"
+           + (f", differ: {names(changed)}" if changed else ""))
 
 
 def check_lef(lef, ports, supplies):
-    signal = {name for name, (use, _) in lef.items() if use not in ("POWER", "GROUND")}
+    signal = {name for name, (use, _, _) in lef.items() if use not in ("POWER", "GROUND")}
     supply = set(lef) - signal
     lacking = set(ports) - signal
     extra = signal - set(ports)
@@ -225,12 +625,15 @@ def check_lef(lef, ports, supplies):
         detail += f", not in the netlist: {names(extra)}"
     if supply != supplies:
         detail += f", supply pins {names(supply)} against {names(supplies)}"
-    report(not lacking and not extra and supply == supplies
+    turned = {name for name in signal & set(ports) if lef[name][2] != ports[name]}
+    if turned:
+        detail += f", direction differs: {names(turned)}"
+    report(not lacking and not extra and not turned and supply == supplies
            and len(lef) == len(ports) + len(supplies), "lef-pins", detail)
 
 
 def check_liberty(path, ports):
-    cell, pins = read_liberty(path)
+    cell, pins, directions = read_liberty(path)
     file = os.path.basename(path)
     lacking = set(ports) - set(pins)
     extra = set(pins) - set(ports)
@@ -239,7 +642,10 @@ def check_liberty(path, ports):
         detail += f", not in the model: {names(lacking)}"
     if extra:
         detail += f", not in the netlist: {names(extra)}"
-    report(cell == "nsb" and not lacking and not extra, "liberty-ports", detail)
+    turned = {name for name in set(pins) & set(ports) if directions.get(name) != ports[name]}
+    if turned:
+        detail += f", direction differs: {names(turned)}"
+    report(cell == DESIGN and not lacking and not extra and not turned, "liberty-ports", detail)
 
     kinds = {}
     for arcs in pins.values():
@@ -286,7 +692,7 @@ def check_pin_order(folder, ports, lef):
     # Position and layer of each row against the pin shape in the LEF
     wrong = []
     for name, row in listed.items():
-        shapes = lef.get(name, ("SIGNAL", []))[1]
+        shapes = lef.get(name, ("SIGNAL", [], None))[1]
         if not shapes:
             wrong.append(name)
             continue
@@ -298,16 +704,355 @@ def check_pin_order(folder, ports, lef):
            f"{len(listed)} rows against the LEF shapes" + (f", differ: {names(wrong)}" if wrong else ""))
 
 
+# ======================================================================
+# Scan chains
+# ======================================================================
+
+class Netlist:
+    """Drivers and loads of each net of the delivered netlist."""
+
+    def __init__(self, instances, aliases):
+        self.instances = instances
+        self.aliases = aliases
+        self.driver = {}
+        self.loads = {}
+        for name, (master, pins) in instances.items():
+            for pin, net in pins.items():
+                net = self.net(net)
+                if pin in OUTPUT_PINS or pin.startswith("A_DOUT"):
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    def net(self, name):
+        for _ in range(16):
+            if name not in self.aliases:
+                break
+            name = self.aliases[name]
+        return name
+
+    def pin_net(self, instance, pin):
+        return self.net(self.instances[instance][1].get(pin, ""))
+
+    def source(self, net):
+        """(instance, pin) behind buffers and pairs of inverters, (None,
+        port) for a port, or (None, None) behind an odd inverter count."""
+        net = self.net(net)
+        inverted = False
+        for _ in range(64):
+            if net not in self.driver:
+                return (None, None if inverted else net)
+            name, pin = self.driver[net]
+            master = self.instances[name][0]
+            if BUFFER.match(master) or INVERTER.match(master):
+                inverted ^= bool(INVERTER.match(master))
+                net = self.pin_net(name, "A")
+                continue
+            return (name, pin) if not inverted else (None, None)
+        return (None, None)
+
+    def clock_root(self, instance, pin="CLK"):
+        """Port at the root of a clock pin, through buffers and clock gates."""
+        net = self.pin_net(instance, pin)
+        for _ in range(64):
+            if net not in self.driver:
+                return net
+            name, out = self.driver[net]
+            master = self.instances[name][0]
+            if out == "GCLK":
+                net = self.pin_net(name, "CLK")
+            elif BUFFER.match(master) or INVERTER.match(master):
+                net = self.pin_net(name, "A")
+            else:
+                return None
+        return None
+
+    def register_of(self, net):
+        """Instance whose Q pin drives a net named in the RTL."""
+        for name, (master, pins) in self.instances.items():
+            if self.net(pins.get("Q", "")) == net:
+                return name
+        return None
+
+    def chain_loads(self, net, gate_inputs):
+        """Chain elements that a net reaches through buffers and inverters:
+        (kind, instance, inverted)."""
+        found = []
+        stack = [(self.net(net), False)]
+        visited = set()
+        while stack:
+            net, inverted = stack.pop()
+            if net in visited:
+                continue
+            visited.add(net)
+            for name, pin in self.loads.get(net, ()):
+                master, pins = self.instances[name]
+                if pin == "SCD" and SCAN_FLOP.match(master):
+                    found.append(("flop", name, inverted))
+                elif pin == "D" and master == LOCKUP and name.startswith("scan_lockup_"):
+                    found.append(("lockup", name, inverted))
+                elif (name, pin) in gate_inputs:
+                    found.append(("gate", name, inverted))
+                elif pin == "A" and BUFFER.match(master) and "X" in pins:
+                    stack.append((self.net(pins["X"]), inverted))
+                elif pin == "A" and INVERTER.match(master) and "Y" in pins:
+                    stack.append((self.net(pins["Y"]), not inverted))
+        return found
+
+
+def trace_chains(netlist, count):
+    """Elements of each chain from scan_in[c] to scan_out[c], as traced
+    in the netlist, and the faults found on the way."""
+    problems = []
+    test_mode = netlist.register_of(TEST_MODE)
+    if test_mode is None:
+        problems.append(f"no register drives {TEST_MODE}")
+
+    # Output gate of each chain: an AND of the chain end with test_mode,
+    # driving scan_out[c] through buffers
+    gate_inputs = set()
+    gates = {}
+    for chain in range(count):
+        name, pin = netlist.source(f"scan_out[{chain}]")
+        if name is None or not OUTPUT_GATE.match(netlist.instances[name][0]) or pin != "X":
+            problems.append(f"chain {chain}: scan_out[{chain}] is not driven by an AND gate")
+            continue
+        inputs = [pin for pin in ("A", "B")
+                  if netlist.source(netlist.pin_net(name, pin)) != (test_mode, "Q")]
+        if len(inputs) != 1:
+            problems.append(f"chain {chain}: gate {name} does not take test_mode on one input")
+            continue
+        gate_inputs.add((name, inputs[0]))
+        gates[name] = chain
+
+    traced = []
+    for chain in range(count):
+        elements = []
+        net = f"scan_in[{chain}]"
+        seen = set()
+        while True:
+            found = netlist.chain_loads(net, gate_inputs)
+            where = f"chain {chain} after element {len(elements)}"
+            if not found:
+                problems.append(f"{where}: reaches no further element")
+                break
+            if len(found) > 1:
+                problems.append(f"{where}: reaches {len(found)} elements, "
+                                f"{names([item[1] for item in found], 3)}")
+                break
+            kind, name, inverted = found[0]
+            if inverted:
+                problems.append(f"{where}: {name} is reached through an odd number of inverters")
+            if name in seen:
+                problems.append(f"{where}: {name} closes a loop")
+                break
+            seen.add(name)
+            elements.append((kind, name))
+            if kind == "gate":
+                if gates[name] != chain:
+                    problems.append(f"{where}: gate {name} drives another chain's scan_out")
+                break
+            net = netlist.pin_net(name, "Q")
+        traced.append(elements)
+    return traced, problems
+
+
+def check_scan_chains(netlist, ports, path):
+    count = len([name for name in ports if name.startswith("scan_in[")])
+    order = read_scan_order(path)
+    traced, problems = trace_chains(netlist, count)
+    file = os.path.basename(path)
+    if len(order) != count:
+        problems.append(f"{file} lists {len(order)} chains for {count} scan_in ports")
+    for chain, (found, listed) in enumerate(zip(traced, order)):
+        for position, (element, entry) in enumerate(zip(found, listed)):
+            if element != entry:
+                problems.append(f"chain {chain} element {position}: {' '.join(entry)} in {file}, "
+                                f"{' '.join(element)} in the netlist")
+                break
+        else:
+            if len(found) != len(listed):
+                problems.append(f"chain {chain}: {len(listed)} elements in {file}, "
+                                f"{len(found)} in the netlist")
+
+    flops = {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)}
+    chained = {name for elements in traced for kind, name in elements if kind == "flop"}
+    if flops - chained:
+        problems.append(f"{len(flops - chained)} scan flops on no chain, such as "
+                        f"{sorted(flops - chained)[0]}")
+    latches = sum(kind == "lockup" for elements in traced for kind, _ in elements)
+    detail = (f"{file}: {count} chains, {len(chained)} of {len(flops)} scan flops and "
+              f"{latches} lockup latches traced from scan_in to scan_out")
+    if problems:
+        detail += f", {len(problems)} faults: " + "; ".join(problems[:3])
+    report(not problems, "scan-chains", detail)
+
+
+# ======================================================================
+# Constraints
+# ======================================================================
+
+def budget(port, mode):
+    """(direction, clock, maximum delay) of a port in a mode, or None for
+    a port that takes no delay."""
+    if port in UNTIMED:
+        return None
+    clock_period = SHIFT_PERIOD if mode == "shift" else PERIODS["clk"]
+    if port.startswith("in_"):
+        return "input", "clk", STREAM_BUDGET
+    if port.startswith("out_"):
+        return "output", "clk", STREAM_BUDGET
+    if port in ("tap_tms", "tap_tdi"):
+        return "input", "tck", TAP_SHARE * PERIODS["tck"]
+    if port == "tap_tdo":
+        return "output", "tck", TAP_SHARE * PERIODS["tck"]
+    # The scan ports are budgeted for shift alone. In the other modes the
+    # constraints give them half the clk period, so that no port is free.
+    if port.startswith("scan_"):
+        direction = "output" if port.startswith("scan_out") else "input"
+        return direction, "clk", SCAN_SHARE * clock_period
+    return "unknown", None, None
+
+
+def check_sdc(path, mode, ports, netlist):
+    sdc = read_sdc(path)
+    file = os.path.basename(path)
+
+    # Clocks
+    faults = []
+    if sdc["design"] != DESIGN:
+        faults.append(f"current_design {sdc['design']}")
+    if set(sdc["clocks"]) != set(PERIODS):
+        faults.append(f"clocks {names(sdc['clocks'])}")
+    for name, period in PERIODS.items():
+        clock = sdc["clocks"].get(name)
+        if mode == "shift" and name == "clk":
+            period = SHIFT_PERIOD
+        if clock is None:
+            continue
+        if not close(clock["period"], period):
+            faults.append(f"{name} period {clock['period']} ns, not {period}")
+        if clock["ports"] != [name]:
+            faults.append(f"{name} on ports {clock['ports']}")
+        if clock["waveform"] not in (None, [0.0, period / 2]):
+            faults.append(f"{name} waveform {clock['waveform']}")
+        for check, value in UNCERTAINTY.items():
+            found = sdc["uncertainty"].get((name, check))
+            if not close(found, value):
+                faults.append(f"{name} {check} uncertainty {found}, not {value}")
+    clocks = ", ".join(f"{name} {clock['period']:g} ns" for name, clock in sdc["clocks"].items())
+    report(not faults, "sdc-clocks", f"{file}: {clocks}" + (", " + "; ".join(faults) if faults else ""))
+
+    # Port budgets. tap_tdo is launched on the falling edge of tck, and its
+    # budget counts to the next rising edge, so no delay names a falling edge.
+    faults = []
+    for port in sorted(set(sdc["delays"]) - set(ports)):
+        faults.append(f"{port} is no port")
+    for port in sorted(ports):
+        wanted = budget(port, mode)
+        delays = sdc["delays"].get(port, [])
+        if wanted is None:
+            if delays:
+                faults.append(f"{port} takes a delay")
+            continue
+        direction, clock, value = wanted
+        maxima = [delay for delay in delays if delay["side"] == "max"]
+        minima = [delay for delay in delays if delay["side"] == "min"]
+        if len(maxima) != 1 or len(minima) != 1:
+            faults.append(f"{port} has {len(maxima)} max and {len(minima)} min delays")
+            continue
+        for delay in delays:
+            if delay["direction"] != direction or delay["clock"] != clock or delay["fall"]:
+                faults.append(f"{port} has an {delay['direction']} delay on "
+                              f"{delay['clock']} {'fall' if delay['fall'] else 'rise'}")
+            reference = delay["reference"]
+            if reference is None:
+                faults.append(f"{port} delay has no reference pin")
+            else:
+                instance, _, pin = reference.rpartition("/")
+                if instance not in netlist.instances or pin != "CLK" or \
+                        netlist.clock_root(instance) != clock:
+                    faults.append(f"{port} reference pin {reference} is no {clock} register clock pin")
+        if not close(maxima[0]["value"], value):
+            faults.append(f"{port} {direction} delay {maxima[0]['value']} ns, not {value:.4g}")
+    timed = sum(1 for port in ports if budget(port, mode) is not None)
+    detail = f"{file}: {len(sdc['delays'])} ports with delays, {timed} expected"
+    report(not faults, "sdc-budgets", detail + (f", {len(faults)} faults: " + "; ".join(faults[:4])
+                                                   if faults else ""))
+
+    # Case analysis of the mode
+    faults = []
+    for target, value in CASES[mode].items():
+        if target in ports:
+            found = sdc["cases"].get(("ports", target))
+        else:
+            register = netlist.register_of(target)
+            found = sdc["cases"].get(("pins", f"{register}/Q"))
+        if found != value:
+            faults.append(f"{target} held at {found}, not {value}")
+    held = ", ".join(f"{target} {value}" for target, value in CASES[mode].items())
+    report(not faults, "sdc-modes", f"{file}: {held}" + (", " + "; ".join(faults) if faults else ""))
+
+
+# ======================================================================
+# Routed layout
+# ======================================================================
+
+def check_def(path, lef_path, lef, ports):
+    design, units, die, declared, pins = read_def(path)
+    width, height = read_lef_size(lef_path)
+    file = os.path.basename(path)
+    (x0, y0), (x1, y1) = die
+    size = ((x1 - x0) / units, (y1 - y0) / units)
+    faults = []
+    if design != DESIGN:
+        faults.append(f"DESIGN {design}")
+    if (x0, y0) != (0, 0) or abs(size[0] - width) > 0.5 / units or abs(size[1] - height) > 0.5 / units:
+        faults.append(f"DIEAREA {size[0]:g} by {size[1]:g} um from ({x0}, {y0}), "
+                      f"LEF SIZE {width:g} by {height:g}")
+    report(not faults, "def-die", f"{file}: {design}, {size[0]:g} by {size[1]:g} um"
+           + (", " + "; ".join(faults) if faults else ""))
+
+    faults = []
+    if declared != len(pins):
+        faults.append(f"PINS {declared} declared, {len(pins)} listed")
+    if set(pins) - set(lef):
+        faults.append(f"not in the LEF: {names(set(pins) - set(lef))}")
+    if set(lef) - set(pins):
+        faults.append(f"not in the DEF: {names(set(lef) - set(pins))}")
+    wrong = {name for name, (direction, use) in pins.items()
+             if name in lef and (use in ("POWER", "GROUND")) != (lef[name][0] in ("POWER", "GROUND"))
+             or name in ports and (direction or "").lower() != ports[name]}
+    if wrong:
+        faults.append(f"direction or use differs: {names(wrong)}")
+    report(not faults, "def-pins", f"{file}: {len(pins)} pins, {len(lef)} in the LEF"
+           + (", " + "; ".join(faults) if faults else ""))
+
+
+def check_database(path):
+    with open(path, "rb") as handle:
+        head = handle.read(len(DATABASE_MAGIC))
+    size = os.path.getsize(path)
+    report(head == DATABASE_MAGIC, "database",
+           f"{os.path.basename(path)}: {size / 1e6:.1f} MB"
+           + ("" if head == DATABASE_MAGIC else ", no database header"))
+
+
+# ======================================================================
+# Main
+# ======================================================================
+
 def guarded(key, check, *arguments):
+    # A crash on a malformed view is that view's failure
     try:
         return check(*arguments)
-    except (OSError, Unreadable) as error:
-        report(False, key, str(error))
+    except (OSError, Unreadable, ValueError, KeyError, IndexError) as error:
+        report(False, key, f"{type(error).__name__}: {error}")
         return None
 
 
 def read_ports(views, folder):
-    netlists = [os.path.join(folder, file) for kind, file in views if kind == "Netlist"]
+    netlists = [os.path.join(folder, file) for kind, file, _ in views if kind == "Netlist"]
     if len(netlists) != 2:
         raise Unreadable("the view list names not exactly two netlists")
     ports = read_netlist_ports(netlists[0])
@@ -321,21 +1066,53 @@ def main():
     path = sys.argv[1]
     folder = os.path.dirname(path)
     views = guarded("views", read_views, path)
-    if views:
-        check_views(folder, views)
-        found = guarded("netlist", read_ports, views, folder)
-        lefs = [os.path.join(folder, file) for kind, file in views if kind == "LEF"]
-        libraries = [os.path.join(folder, file) for kind, file in views if kind == "Liberty"]
-        lef = guarded("lef-pins", read_lef_pins, lefs[0]) if lefs else None
-        if not lefs or not libraries:
-            report(False, "views", "the view list names no LEF or no Liberty view")
+    if not views:
+        print("HANDOFF CHECK FAIL")
+        sys.exit(1)
+
+    def files(kind):
+        return [os.path.join(folder, file) for listed, file, _ in views if listed == kind]
+
+    check_views(folder, views)
+    found = guarded("netlist", read_ports, views, folder)
+    lefs = files("LEF")
+    libraries = files("Liberty")
+    lef = guarded("lef-pins", read_lef_pins, lefs[0]) if lefs else None
+    if not lefs or not libraries:
+        report(False, "views", "the view list names no LEF or no Liberty view")
+    if found and lef:
+        check_lef(lef, *found)
+    if found:
+        for library in libraries:
+            guarded("liberty-ports", check_liberty, library, found[0])
+    if found and lef:
+        guarded("pins-order", check_pin_order, folder, found[0], lef)
+
+    # Scan chains and constraints against the timing netlist
+    netlist = None
+    if found:
+        loaded = guarded("netlist", read_netlist, files("Netlist")[0])
+        netlist = Netlist(*loaded) if loaded else None
+    for order in files("Scan"):
+        if netlist:
+            guarded("scan-chains", check_scan_chains, netlist, found[0], order)
+    for sdc in files("SDC"):
+        mode = re.fullmatch(r"nsb_(\w+)\.sdc", os.path.basename(sdc))
+        if not mode or mode.group(1) not in MODES:
+            report(False, "sdc", f"{os.path.basename(sdc)} names no mode")
+        elif netlist:
+            guarded("sdc", check_sdc, sdc, mode.group(1), found[0], netlist)
+
+    # Routed layout
+    for layout in files("DEF"):
         if found and lef:
-            check_lef(lef, *found)
-        if found:
-            for library in libraries:
-                guarded("liberty-ports", check_liberty, library, found[0])
-        if found and lef:
-            guarded("pins-order", check_pin_order, folder, found[0], lef)
+            guarded("def-die", check_def, layout, lefs[0], lef, found[0])
+    for database in files("Database"):
+        guarded("database", check_database, database)
+
+    if not netlist or not files("Scan") or not files("SDC") or not files("DEF") \
+            or not files("Database"):
+        report(False, "views", "a netlist, scan order, SDC, DEF or database was not checked")
     print("HANDOFF CHECK " + ("FAIL" if failed else "PASS"))
     sys.exit(1 if failed else 0)
 
