@@ -162,16 +162,29 @@ ir-both: checks-netlist
 	fi
 	IR_DEF=$(CHECKS_DEF) IR_VCD=$(IR_VCD) IR_SCOPE=$(IR_SCOPE) IR_DIR=$(IR_DIR) \
 	  timeout $(IR_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/ir_both.tcl > $(IR_DIR)/ir.log 2>&1; \
-	status=$$?; grep -E '^(IR|load)' $(IR_DIR)/ir.log; \
+	status=$$?; grep -E '^(IR|load|worst|tap|sum)' $(IR_DIR)/ir.log; \
 	if [ $$status -ne 0 ]; then tail -5 $(IR_DIR)/ir.log; exit 1; fi
 
-# Macro power at 25 times the estimates, about 3 W in BIST
+# Macro power at 25 times the estimates, about 3 W in BIST, and then a
+# copy of the layout with one active weight macro unplaced, whose current
+# the solver leaves out
+IR_BAD_MACRO := u_weight_mem.gen_bank\\\[1\\\].gen_element\\\[0\\\].u_ram.u_macro
+
 ir-both-bad:
 	@test -s $(IR_VCD) || { echo "no workload activity at $(IR_VCD): run ir-both first"; exit 1; }
 	@IR_DEF=$(CHECKS_DEF) IR_VCD=$(IR_VCD) IR_SCOPE=$(IR_SCOPE) IR_DIR=$(IR_DIR)/bad IR_MACRO_SCALE=25 \
 	  timeout $(IR_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/ir_both.tcl > $(IR_DIR)/ir_bad.log 2>&1; \
 	status=$$?; grep -E '^(IR|load)' $(IR_DIR)/ir_bad.log; \
-	$(call failed,$$status,ir-both-bad)
+	$(call failed,$$status,ir-both-bad scaled macros)
+	@mkdir -p $(IR_DIR)/unplaced
+	sed '/^ *- $(IR_BAD_MACRO) /s/+ FIXED ( [0-9]* [0-9]* ) [A-Z]* ;/+ UNPLACED ;/' $(CHECKS_DEF) > $(IR_DIR)/unplaced/layout.def
+	@grep -q '$(IR_BAD_MACRO) .* UNPLACED ;' $(IR_DIR)/unplaced/layout.def || { echo "ir-both-bad: no macro was unplaced"; exit 1; }
+	@IR_DEF=$(IR_DIR)/unplaced/layout.def IR_VCD=$(IR_VCD) IR_SCOPE=$(IR_SCOPE) IR_DIR=$(IR_DIR)/unplaced \
+	  timeout $(IR_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/ir_both.tcl > $(IR_DIR)/ir_unplaced.log 2>&1; \
+	status=$$?; grep -E '^(IR|load|sum)' $(IR_DIR)/ir_unplaced.log; \
+	grep -q '^IR FAIL: the pins of .* carry other than' $(IR_DIR)/ir_unplaced.log \
+	  || { echo "ir-both-bad: the unplaced macro's current was not found missing"; exit 1; }; \
+	$(call failed,$$status,ir-both-bad unplaced macro)
 
 # ======================================================================
 # Latency and floorplan

@@ -101,8 +101,11 @@ foreach record $macros {
   }
   set stream [expr {$macro_scale * max($liberty, $rate * $energy * $clock_hz)}]
   set bist [expr {$macro_scale * $energy * $clock_hz}]
-  lappend stream_macros $name $stream
-  lappend bist_macros $name $bist
+
+  # The solver adds the power that timing finds in an instance to the
+  # power set for it, so each macro is set to its load less that share
+  lappend stream_macros $name [expr {$stream - $liberty}]
+  lappend bist_macros $name [expr {$bist - $liberty}]
   set stream_macro_power [expr {$stream_macro_power + $stream}]
   set bist_macro_power [expr {$bist_macro_power + $bist}]
 }
@@ -118,8 +121,12 @@ set loads [dict create \
 # Taps
 # ======================================================================
 
-# The six TopMetal1 pins of each rail are its only sources
+# The six TopMetal1 pins of each rail are its only sources. Each pin
+# shape becomes a square source in the file, and the solver takes every
+# TopMetal1 node inside a square as a source of its pin.
 set top_layer [lindex $SUPPLY_LAYERS end]
+set squares [dict create]
+set tap_names [dict create]
 foreach net_name {VDD VSS} voltage [list $SUPPLY_VOLTAGE 0.0] {
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
@@ -129,6 +136,7 @@ foreach net_name {VDD VSS} voltage [list $SUPPLY_VOLTAGE 0.0] {
   set file [open $out_dir/taps_$net_name.csv w]
   set pins 0
   foreach bpin [$bterm getBPins] {
+    set centres {}
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getName] ne $top_layer} {
         continue
@@ -137,7 +145,16 @@ foreach net_name {VDD VSS} voltage [list $SUPPLY_VOLTAGE 0.0] {
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       set size [expr {min([$box getDX], [$box getDY]) / double($dbu)}]
       puts $file [format "%.3f, %.3f, %.3f, %.3f" $x $y $size $voltage]
+      dict lappend squares $net_name [list $pins $x $y [expr {$size / 2}]]
+      lappend centres $x
     }
+    if {[llength $centres] == 0} {
+      puts "IR FAIL: a $net_name pin has no $top_layer shape"
+      exit 1
+    }
+    set side [expr {$y < [[$block getDieArea] yCenter] / double($dbu) ? "south" : "north"}]
+    set column [expr {[tcl::mathop::+ {*}$centres] / [llength $centres]}]
+    dict set tap_names $net_name $pins [format "%-5s %7.1f" $side $column]
     incr pins
   }
   close $file
@@ -158,21 +175,32 @@ set load_factor 1.25
 set limit [expr {0.02 * $SUPPLY_VOLTAGE}]
 set failures 0
 set report [open $out_dir/ir_both.rpt w]
+set tap_table [open $out_dir/tap_currents.csv w]
+puts $tap_table "load,net,side,x_um,current_mA,current_mA_at_1.25"
 
-# Largest drop over the instance voltages, after the title line
+proc report_line {line} {
+  puts $line
+  puts $::report $line
+}
+
+# Largest drop over the instance voltages, after the title line, with
+# the instance, terminal and place where it lies
 proc worst_drop {file net_name supply} {
-  set worst 0.0
+  set worst [list -1.0]
   set nodes 0
   set handle [open $file]
   gets $handle
   while {[gets $handle line] >= 0} {
-    set value [string trim [lindex [split $line ,] end]]
-    if {![string is double -strict $value]} {
+    set fields [split $line ,]
+    set value [string trim [lindex $fields end]]
+    if {[llength $fields] != 6 || ![string is double -strict $value]} {
       puts "IR FAIL: unparsed line in $file: $line"
       exit 1
     }
     set drop [expr {$net_name eq "VDD" ? $supply - $value : $value}]
-    set worst [expr {max($worst, $drop)}]
+    if {$drop > [lindex $worst 0]} {
+      set worst [list $drop {*}[lrange $fields 0 4]]
+    }
     incr nodes
   }
   close $handle
@@ -183,6 +211,56 @@ proc worst_drop {file net_name supply} {
   return $worst
 }
 
+# Current out of each pin: the sum over the branches that leave the
+# pin's source nodes, which lie at the source voltage, so every such
+# branch carries current away from them
+proc tap_currents {file squares top_layer} {
+  set currents [dict create]
+  foreach square $squares {
+    dict set currents [lindex $square 0] 0.0
+  }
+  set handle [open $file]
+  gets $handle
+  set branches 0
+  while {[gets $handle line] >= 0} {
+    set fields [split $line ,]
+    if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 6]]} {
+      puts "IR FAIL: unparsed line in $file: $line"
+      exit 1
+    }
+    incr branches
+    if {[string first $top_layer $line] < 0} {
+      continue
+    }
+    set pins {}
+    foreach {layer x y} [lrange $fields 0 5] {
+      set pin ""
+      if {$layer eq $top_layer} {
+        foreach square $squares {
+          lassign $square index cx cy half
+          if {abs($x - $cx) <= $half && abs($y - $cy) <= $half} {
+            set pin $index
+            break
+          }
+        }
+      }
+      lappend pins $pin
+    }
+    lassign $pins first second
+    if {$first ne "" && $second eq ""} {
+      dict set currents $first [expr {[dict get $currents $first] + [lindex $fields 6]}]
+    } elseif {$second ne "" && $first eq ""} {
+      dict set currents $second [expr {[dict get $currents $second] + [lindex $fields 6]}]
+    }
+  }
+  close $handle
+  if {$branches == 0} {
+    puts "IR FAIL: no branch currents in $file"
+    exit 1
+  }
+  return $currents
+}
+
 dict for {load record} $loads {
   lassign $record power macro_powers
   foreach {name value} $macro_powers {
@@ -190,13 +268,18 @@ dict for {load record} $loads {
   }
   foreach net_name {VDD VSS} {
     set voltages $out_dir/${load}_$net_name.csv
-    file delete $voltages
-    analyze_power_grid -net $net_name -vsrc $out_dir/taps_$net_name.csv -voltage_file $voltages
-    if {![file readable $voltages]} {
-      puts "IR FAIL: no voltages for $load on $net_name"
-      exit 1
+    set branches $out_dir/${load}_$net_name.em
+    file delete $voltages $branches
+    analyze_power_grid -net $net_name -vsrc $out_dir/taps_$net_name.csv -voltage_file $voltages \
+      -enable_em -em_outfile $branches
+    foreach file [list $voltages $branches] {
+      if {![file readable $file]} {
+        puts "IR FAIL: no $file for $load on $net_name"
+        exit 1
+      }
     }
-    set drop [expr {$load_factor * [worst_drop $voltages $net_name $SUPPLY_VOLTAGE]}]
+    lassign [worst_drop $voltages $net_name $SUPPLY_VOLTAGE] worst instance terminal layer x y
+    set drop [expr {$load_factor * $worst}]
     set verdict [expr {$drop <= $limit ? "pass" : "FAIL"}]
     if {$drop > $limit} {
       incr failures
@@ -204,20 +287,46 @@ dict for {load record} $loads {
     set line [format "load %-9s %-3s power %6.1f mW, at 1.25 times %6.1f mW: drop %5.2f mV (%.2f%%), limit %.1f mV  %s" \
       $load $net_name [expr {1e3 * $power}] [expr {1e3 * $load_factor * $power}] [expr {1e3 * $drop}] \
       [expr {100 * $drop / $SUPPLY_VOLTAGE}] [expr {1e3 * $limit}] $verdict]
-    puts $line
-    puts $report $line
+    report_line $line
+    set master [[[$block findInst $instance] getMaster] getName]
+    report_line [format "worst %-9s %-3s at %s %s (%s) on %s, x %s y %s um" \
+      $load $net_name $instance $terminal $master $layer [string trim $x] [string trim $y]]
+
+    # The pins carry the whole load, or the solver left some of it out
+    # or added to it
+    set currents [tap_currents $branches [dict get $squares $net_name] $top_layer]
+    set total 0.0
+    dict for {pin current} $currents {
+      set name [dict get $tap_names $net_name $pin]
+      if {$current <= 0.0} {
+        puts "IR FAIL: no current through the $net_name pin at $name um"
+        exit 1
+      }
+      report_line [format "tap   %-9s %-3s %s um: %6.2f mA, at 1.25 times %6.2f mA" \
+        $load $net_name $name [expr {1e3 * $current}] [expr {1e3 * $load_factor * $current}]]
+      puts $tap_table [format "%s,%s,%s,%.1f,%.3f,%.3f" $load $net_name {*}$name \
+        [expr {1e3 * $current}] [expr {1e3 * $load_factor * $current}]]
+      set total [expr {$total + $current}]
+    }
+    set expected [expr {$power / $SUPPLY_VOLTAGE}]
+    report_line [format "sum   %-9s %-3s %6.2f mA through the pins, load %6.2f mA" \
+      $load $net_name [expr {1e3 * $total}] [expr {1e3 * $expected}]]
+    if {abs($total - $expected) > 0.01 * $expected} {
+      puts "IR FAIL: the pins of $net_name carry other than the $load load"
+      exit 1
+    }
   }
 }
+close $tap_table
 
 set line [format "IR logic %.1f mW from the workload's activity, macros %.1f mW in streaming (bank %d active) and %.1f mW in BIST, against %.1f mW from Liberty and activity" \
   [expr {1e3 * $logic_power}] [expr {1e3 * $stream_macro_power}] $active [expr {1e3 * $bist_macro_power}] \
   [expr {1e3 * $liberty_macro_power}]]
-puts $line
-puts $report $line
+report_line $line
 close $report
 
 if {$failures > 0} {
-  puts "IR BOTH FAIL: $failures drops over the limit"
+  puts "IR BOTH FAIL: $failures failures"
   exit 1
 }
 puts "IR BOTH PASS"
