@@ -230,6 +230,9 @@ def main():
                          f"({clk_trees[previous_flop]} to {tree})")
                 if not changes and pending_latch is not None:
                     fail(f"chain {index}: lockup {pending_latch} between flops of one tree")
+                if changes and pending_latch is not None:
+                    print(f"lockup chain {index:2d} element {position - 1:4d} {pending_latch}: "
+                          f"{clk_trees[previous_flop]} to {tree}")
                 if previous_flop in first_stages:
                     if pending_latch is not None or source_of(pins.get("D", "")) != (previous_flop, "Q"):
                         fail(f"chain {index}: {name} follows synchronizer first stage {previous_flop}")
