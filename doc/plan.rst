@@ -646,8 +646,11 @@ in the hold check of the capture registers.
 The static IR drop limit is 2% of the supply at 1.25 times the heavier of
 two loads: full-rate streaming with every lane refreshing, and memory BIST
 on all 22 macros. The drop of a resistive grid scales with its current, so
-the limit equals 1.6% at a workload's own power, which is the sign-off
-limit. Its shares are listed below.
+the limit equals 1.6% at the heavier load's own power. BIST is the heavier
+load (259 mW against 178 mW for streaming at the frozen RTL), and sign-off's
+power run uses the streaming workload, so the sign-off limit is
+1.6% x 178 / 259, rounded down to 1.09% at the streaming power. The shares
+of the 1.6% are listed below.
 
 .. table:: IR budget
 
@@ -657,7 +660,7 @@ limit. Its shares are listed below.
    TopMetal1 trunks from the taps        0.8%
    Metal5 spreading                      0.5%
    Via stacks and Metal1 rails           0.3%
-   Total at the workload's power         1.6%
+   Total at the heavier load's power     1.6%
    ===================================== ======
 
 11.2 Loads
@@ -694,8 +697,8 @@ BIST is the heavier load in the macros, by a factor of three, and its
 current is drawn in the weight array at mid-height, farthest from the taps.
 The grid is sized for both loads. Sign-off's power run uses the streaming
 workload, and the project's IR script computes the drop of both loads at
-1.25 times against 2%. If BIST proves the heavier load in total, the locked
-limit is tightened in proportion at RTL freeze.
+1.25 times against 2%. BIST proved the heavier load in total as well, so
+the sign-off limit was tightened in proportion (section 11.1).
 
 11.3 Grid and taps
 ------------------
@@ -799,9 +802,8 @@ has been made since.
 The outline is fixed with the RTL at 3,009.6 by 1,882.44 um (5.665 mm2),
 and the sign-off configuration holds the layout to it.
 
-Memory BIST proved the heavier load in total (260 mW against 179 mW for the
-streaming workload, run R04), so the streaming limit of section 11.1 would
-have to fall in proportion from 1.6% to 1.1% to bound the BIST load. The
-locked sign-off limit can't be tightened from the project's configuration,
-so it stays at 1.6%, and the project's IR script holds both loads to 2% at
-1.25 times their power.
+Memory BIST proved the heavier load in total (259 mW against 178 mW for the
+streaming workload), so the sign-off limit of section 11.1 is 1.09% at the
+streaming power, and the outline's area is bounded at 5,666,000 um2 with
+its width and height. The project's IR script still holds both loads to 2%
+at 1.25 times their power.
