@@ -76,7 +76,7 @@ signoff: final
 	signoff run $(CONFIG) --release --out build/signoff/$(DESIGN_NAME) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-bad || status=1; \
-	$(MAKE) --no-print-directory handoff handoff-check || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-check handoff-check-bad || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
 	exit $$status
 
