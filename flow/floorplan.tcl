@@ -121,11 +121,9 @@ proc place_sram {name x y orient} {
 }
 
 # Basis rows along the north and south edges, u3 in the east corners.
-# B1 and B4 abut B0 and B3 exactly: the master is not a whole number of
-# sites wide, and the 0.32 um sliver that rounding left between the two
-# macros broke the well and buried layer spacing rules.
+# B1 and B4 stand a macro gap east of B0 and B3, on the next site.
 set basis_sites [expr {ceil($basis_width / $SITE_WIDTH) * $SITE_WIDTH}]
-set basis_east [expr {$core_x0 + $basis_width}]
+set basis_east [expr {$core_x0 + ceil(($basis_width + $MACRO_GAP_X) / $SITE_WIDTH) * $SITE_WIDTH}]
 set corner_x [expr {$core_x1 - $basis_sites}]
 set north_y  [expr {$core_y1 - $basis_height}]
 place_sram [dict get $basis 0] $core_x0    $north_y  R0
@@ -136,28 +134,78 @@ place_sram [dict get $basis 4] $basis_east $core_y0  MX
 place_sram [dict get $basis 5] $corner_x   $core_y0  MX
 
 # Weight array. Rows 2p and 2p+1 face one channel, and the channel is
-# widened to keep every channel on whole rows.
+# widened to keep every channel on whole rows. Back-to-back rows and the
+# A and B macros of a row stand a macro gap apart.
 set remainder [expr {fmod(2 * $weight_height + $CHANNEL_MIN, $ROW_HEIGHT)}]
 set channel [expr {$CHANNEL_MIN + ($remainder > 1e-6 ? $ROW_HEIGHT - $remainder : 0)}]
-set array_height [expr {8 * $weight_height + 4 * $channel}]
+set array_height [expr {8 * $weight_height + 4 * $channel + 3 * $MACRO_GAP_Y}]
 set array_x0 [snap [expr {$die_width * $ARRAY_WEST / $REFERENCE_WIDTH}] $core_x0 $SITE_WIDTH]
+# The A column takes the gap on its west side, so that the B column's
+# pins keep their place against the grid's stacks in the channels
+set array_x0 [expr {$array_x0 - $MACRO_GAP_X}]
 set array_y0 [expr {[snap [expr {($core_y0 + $core_y1 - $array_height) / 2 + $weight_height}] \
                       $core_y0 $ROW_HEIGHT] - $weight_height}]
 set row_y {}
 for {set row 0} {$row < 8} {incr row} {
-  set y [expr {$array_y0 + $row * $weight_height + (($row + 1) / 2) * $channel}]
+  set y [expr {$array_y0 + $row * $weight_height + (($row + 1) / 2) * $channel + ($row / 2) * $MACRO_GAP_Y}]
   lappend row_y $y
   set orient [expr {$row % 2 == 0 ? "MX" : "R0"}]
   place_sram [dict get $weight 0,$row] $array_x0 $y $orient
-  place_sram [dict get $weight 1,$row] [expr {$array_x0 + $weight_width}] $y $orient
+  place_sram [dict get $weight 1,$row] [expr {$array_x0 + $weight_width + $MACRO_GAP_X}] $y $orient
 }
-set array_x1 [expr {$array_x0 + 2 * $weight_width}]
+set array_x1 [expr {$array_x0 + 2 * $weight_width + $MACRO_GAP_X}]
 
 # ======================================================================
 # Rows and keep-outs
 # ======================================================================
 
 cut_rows
+
+# No row in a gap between macros, so that no cell or filler stands there
+set gaps {}
+foreach {west east} [list 0 1 3 4] {
+  set box_w [[$block findInst [dict get $basis $west]] getBBox]
+  set box_e [[$block findInst [dict get $basis $east]] getBBox]
+  lappend gaps [list [$box_w xMax] [$box_w yMin] [$box_e xMin] [$box_w yMax]]
+}
+for {set row 0} {$row < 8} {incr row} {
+  set box_a [[$block findInst [dict get $weight 0,$row]] getBBox]
+  set box_b [[$block findInst [dict get $weight 1,$row]] getBBox]
+  lappend gaps [list [$box_a xMax] [$box_a yMin] [$box_b xMin] [$box_a yMax]]
+  if {$row % 2 == 1 && $row < 7} {
+    set above [[$block findInst [dict get $weight 0,[expr {$row + 1}]]] getBBox]
+    lappend gaps [list [$box_a xMin] [$box_a yMax] [$box_b xMax] [$above yMin]]
+  }
+}
+set removed 0
+foreach gap $gaps {
+  lassign $gap gx0 gy0 gx1 gy1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $gy1 || [$box yMax] <= $gy0 || [$box xMin] >= $gx1 || [$box xMax] <= $gx0} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set name [$row getName]
+    set y [$box yMin]
+    set orient [$row getOrient]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    odb::dbRow_destroy $row
+    incr removed
+    set west_sites [expr {($gx0 - $x0) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $x0 $y $orient HORIZONTAL $west_sites $step
+    }
+    set east_x [expr {$x0 + int(ceil(double($gx1 - $x0) / $step)) * $step}]
+    set east_sites [expr {($x1 - $east_x) / $step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_x $y $orient HORIZONTAL $east_sites $step
+    }
+  }
+}
+puts "floorplan: [llength $gaps] macro gaps, $removed rows split"
 
 # Keep-out on the pin edge alone
 foreach inst [$block getInsts] {

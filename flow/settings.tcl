@@ -56,6 +56,12 @@ set CHANNEL_MIN      70.0
 # Keep-out along the pin edge of every macro, none on the other edges
 set MACRO_PIN_HALO   3.78
 
+# Space between neighbouring macros, whose edge cells break the metal,
+# well and buried-layer spacing rules when they abut. NBL.c asks for
+# 3.2 um of PWell between buried layers: ten sites across, one row up.
+set MACRO_GAP_X      4.8
+set MACRO_GAP_Y      3.78
+
 # Regions
 set STRIP_WIDTH       600.0
 set INPUT_EDGE_WIDTH  300.0

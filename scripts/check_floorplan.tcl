@@ -162,12 +162,15 @@ dict for {index record} $basis {
 }
 set row_x [lindex [dict get $basis 1] 1 2]
 check [near [lindex [dict get $basis 0] 1 0] $core_x0] "B0 at the west core edge"
-check [expr {[lindex [dict get $basis 1] 1 0] - [lindex [dict get $basis 0] 1 2] < 1.0}] "B1 beside B0"
+proc macro_gap {low high} {
+  expr {$high - $low >= $::MACRO_GAP_X - 1e-6 && $high - $low < $::MACRO_GAP_X + $::SITE_WIDTH}
+}
+check [macro_gap [lindex [dict get $basis 0] 1 2] [lindex [dict get $basis 1] 1 0]] "B1 a macro gap east of B0"
 check [near [lindex [dict get $basis 3] 1 0] $core_x0] "B3 at the west core edge"
-check [expr {[lindex [dict get $basis 4] 1 0] - [lindex [dict get $basis 3] 1 2] < 1.0}] "B4 beside B3"
+check [macro_gap [lindex [dict get $basis 3] 1 2] [lindex [dict get $basis 4] 1 0]] "B4 a macro gap east of B3"
 
 # Weight rows: A(e) and B(e) side by side, rows 2p and 2p+1 around a
-# channel, back-to-back rows abutting
+# channel, back-to-back rows a macro gap apart
 set rows {}
 for {set element 0} {$element < 8} {incr element} {
   lassign [dict get $weight 0,$element] inst_a box_a orient_a
@@ -175,8 +178,8 @@ for {set element 0} {$element < 8} {incr element} {
   set want [expr {$element % 2 == 0 ? "north" : "south"}]
   check [expr {[pin_edge $orient_a] eq $want && [pin_edge $orient_b] eq $want}] \
     "weight row $element pins face $want"
-  check [expr {[near [lindex $box_a 1] [lindex $box_b 1]] && [near [lindex $box_a 2] [lindex $box_b 0]]}] \
-    "weight row $element: A and B side by side"
+  check [expr {[near [lindex $box_a 1] [lindex $box_b 1]] && [near [lindex $box_b 0] [expr {[lindex $box_a 2] + $MACRO_GAP_X}]]}] \
+    "weight row $element: A and B side by side, a macro gap apart"
   lappend rows [lindex $box_a 1] [lindex $box_a 3]
 }
 set array_x0 [lindex [dict get $weight 0,0] 1 0]
@@ -189,7 +192,7 @@ for {set element 0} {$element < 7} {incr element} {
     check [expr {$gap >= $CHANNEL_MIN && $gap <= $CHANNEL_MIN + $ROW_HEIGHT}] \
       [format "channel above row %d is %.2f um" $element $gap]
   } else {
-    check [near $gap 0.0] [format "rows %d and %d abut (gap %.2f um)" $element [expr {$element + 1}] $gap]
+    check [near $gap $MACRO_GAP_Y] [format "rows %d and %d a macro gap apart (%.2f um)" $element [expr {$element + 1}] $gap]
   }
 }
 set corridor [expr {min([lindex [dict get $basis 2] 1 1] - $array_y1, $array_y0 - [lindex [dict get $basis 5] 1 3])}]
