@@ -191,13 +191,17 @@ runs/, and the netlist checks ran on the routed netlist of run R07.
    DR-07  Bench run bist_stream, wrapper assertion           Pass, assertion silent in every run
    DR-08  Scan chain check on the routed netlist; sign-off   Pass. 6 pairs stitched as units, no chain
           crossings check (R07)                              ends on a first stage
-   DR-09  Floorplan check and routing (R07)                  Pass. Router reports no violation; global
-                                                             route leaves 1,910 edges over the derated
-                                                             capacity, none over the track count
+   DR-09  Floorplan check and routing (R13)                  Pass. Router reports no violation; global
+                                                             route leaves 2,410 edges over the derated
+                                                             capacity, none over the track count.
+                                                             Macros stand 4.8 um apart (3.78 um between
+                                                             back-to-back rows), since abutting
+                                                             macros broke M1.b, M2.b and NW.b1
    DR-10  Utilization by region (R07)                        Pass, application strip at 46.1%
-   DR-11  Sign-off timing at slow and fast (R07)             Pass, worst hold +0.035 ns (capture, fast)
-   DR-12  IR script on both loads (R07)                      Pass. Streaming 178 mW, 6.78 mV; BIST
-                                                             259 mW, 7.58 mV; limit 24 mV
+   DR-11  Sign-off timing at slow and fast (R13)             Pass, worst hold +0.111 ns (fast), every
+                                                             SRAM input above it
+   DR-12  IR script on both loads (R11, R13); locked limit   Pass. Streaming 179 mW, 7.66 mV; BIST
+          tightened to 1.09% at the streaming power          260 mW, 8.09 mV; limit 24 mV
    DR-13  Utilization by region (R07)                        Pass, north pin field at 52.9%
    DR-14  Bench run bist_stream                              Pass
    DR-15  Bench run commits                                  Pass

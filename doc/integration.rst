@@ -18,40 +18,74 @@ the output stream leaves on the east edge without crossing the block. Both
 copies are placed in R0, the orientation for which the views and the pin
 order are written.
 
-The outline follows from the synthesized cell area (NSB Wideband Transmit
-Null Steerer specification, section 9.1) and is given by the LEF view. For
-the planned cell area it is about 3,050 by 1,905 um.
+The outline is 3,009.6 by 1,882.44 um (5.666 mm2). It was fixed at RTL
+freeze from the synthesized cell area (NSB Wideband Transmit Null Steerer
+specification, section 9.1) and is given by the LEF view.
 
 2. Pins
 =======
 
-2.1 West and east edges
------------------------
+Every signal pin is a shape 0.2 um wide that reaches 0.72 um into the
+block from its edge. The tables below give the order, layer, pitch and
+position that a neighbour's pins must match. Positions are pin centres in
+um from the lower-left corner of the block in R0, and the pin-order files
+of section 8 give every pin.
 
-The stream pins are grouped as listed below. The exact order, with the pin
-positions, is written from the routed layout by ``make handoff`` and
-delivered with the views (section 6), and the channelizer and the
-synthesis bank route to those files.
+2.1 West edge, channelizer side
+-------------------------------
 
-.. table:: Stream pins
+The 35 input pins lie on Metal3 at a pitch of 4.2 um, from south to north in
+the order below, each bus in rising bit order.
 
-   ====== ================================================ ==========================================
-   Edge   Order                                            Position
-   ====== ================================================ ==========================================
-   West   ``in_valid``, ``in_tag``, ``in_frame``,          Middle of the edge
-          ``in_bin``, ``in_i``, ``in_q`` from south to
-          north, each bus in rising bit order
-   East   ``out_data`` in rising bit order from south to   Each element's 24 bits at the height of
-          north, element 0 southmost                       its weight row and multiplier
-   East   ``out_valid``, ``out_frame``, ``out_bin``,       Between elements 2 and 3, at the mouth of
-          ``out_set``                                      weight channel 1
-   ====== ================================================ ==========================================
+.. table:: West pins
 
-2.2 North pin field
+   ======= ================= ================= =================
+   Order   Pins              First pin, y (um) Last pin, y (um)
+   ======= ================= ================= =================
+   1 to 3  ``in_valid``,     869.82            878.22
+           ``in_tag``,
+           ``in_frame``
+   4-11    ``in_bin[7:0]``   882.42            911.82
+   12-23   ``in_i[11:0]``    916.02            962.22
+   24-35   ``in_q[11:0]``    966.42            1,012.62
+   ======= ================= ================= =================
+
+2.2 East edge, synthesis filter bank side
+-----------------------------------------
+
+The 206 output pins lie on Metal3, from south to north in the order below.
+Within a group the pitch is 4.2 um. Each element's 24 bits of ``out_data``
+sit at the height of its weight row and multiplier, and the control pins sit
+between elements 2 and 3.
+
+.. table:: East pins
+
+   ======= ========================== ================= =================
+   Order   Pins                       First pin, y (um) Last pin, y (um)
+   ======= ========================== ================= =================
+   1-24    ``out_data[23:0]``, e 0    330.96            427.56
+   25-48   ``out_data[47:24]``, e 1   522.06            618.66
+   49-72   ``out_data[71:48]``, e 2   640.92            737.52
+   73      ``out_valid``              757.26            757.26
+   74      ``out_frame``              761.46            761.46
+   75-82   ``out_bin[7:0]``           765.66            795.06
+   83-86   ``out_set[3:0]``           799.26            811.86
+   87-110  ``out_data[95:72]``, e 3   832.02            928.62
+   111-134 ``out_data[119:96]``, e 4  950.88            1,047.48
+   135-158 ``out_data[143:120]``, e 5 1,141.98          1,238.58
+   159-182 ``out_data[167:144]``, e 6 1,260.84          1,357.44
+   183-206 ``out_data[191:168]``, e 7 1,451.94          1,548.54
+   ======= ========================== ================= =================
+
+2.3 North pin field
 -------------------
 
-The north pins sit in the 700 um of north edge between basis macros B1 and
-B2, and connect as listed below.
+The 40 north pins lie on Metal4 at a pitch of 9.6 um, from x = 1,724.16 to
+2,098.56 um, in the 700 um of north edge between basis macros B1 and B2. From
+west to east they are ``scan_in[0]`` to ``scan_in[15]``, ``scan_en``,
+``rst_n``, ``clk``, ``tck``, ``trst_n``, ``tap_tms``, ``tap_tdi``,
+``tap_tdo`` (x = 1,944.96 um) and ``scan_out[0]`` to ``scan_out[15]``. They
+connect as listed below.
 
 .. table:: North pins
 
@@ -78,28 +112,108 @@ manufacturer field 0 in bits 11 to 1. The chip team supplies its code,
 which is set in the design package before the views are built for
 hand-off.
 
-3. Supply
+3. Clocks
+=========
+
+Each clock has its own tree inside the block, from its north pin to every
+register. The macros' clock pins sit on early branches of the ``clk`` tree
+(specification, section 10). The insertion delays below, in ns, are
+the late arrivals from the pin, without OCV derates, on the routed layout
+with the parasitics of sign-off run R13 (``make excerpts``). Skew is the
+spread of the arrivals over all registers of the clock.
+
+.. table:: Clock insertion delay
+
+   ======= ======= ============================ ============ ============ ============
+   Clock   Corner  Registers, mean (min to max) Register     Macros, mean Macro offset
+                                                skew
+   ======= ======= ============================ ============ ============ ============
+   ``clk`` slow    2.666 (2.543 to 2.979)       0.436        1.634        1.032
+   ``clk`` fast    1.109 (1.050 to 1.302)       0.253        0.672        0.438
+   ``tck`` slow    0.940 (0.922 to 0.967)       0.045
+   ``tck`` fast    0.407 (0.400 to 0.427)       0.027
+   ======= ======= ============================ ============ ============ ============
+
+The port budgets of section 5 count from the mean arrival at the block's
+registers, and the Liberty views carry the insertion delay in their arcs.
+The chip's ``clk`` tree must therefore reach the block's ``clk`` pin earlier
+than the channelizer's and the synthesis bank's register clocks by the mean
+register insertion delay above, at both corners, or the chip's timing must
+be closed with the Liberty views or the SPEF, which include it. The same
+holds for ``tck`` against the chip's TAP. At the port registers the skew
+is smaller than over all registers: 0.254 ns at slow and 0.135 ns at fast
+on ``clk``, and 0.020 and 0.019 ns on ``tck`` (sign-off run R13, ``clocks``
+check).
+
+4. Supply
 =========
 
 Each rail (VDD and VSS) enters at six TopMetal1 tap pins, three on the north
-edge and three on the south, at W/6, W/2 and 5W/6 of the block width. These
-are the block's only supply pins, and the chip's grid joins all twelve from
-TopMetal2. The block uses Metal1 to TopMetal1, so TopMetal2 is left free
-over the block for the chip's grid and routing.
+edge and three on the south. These are the block's only supply pins, and
+the chip's grid joins all twelve from TopMetal2. Each tap pin is five
+TopMetal1 shapes, 30 um wide at a pitch of 92 um, each reaching 10 um into
+the block from its edge. The block uses Metal1 to TopMetal1, so TopMetal2 is
+left free over the block for the chip's grid and routing. The tap pins are
+listed below by the centre of their five shapes.
 
-The block holds its static drop, from the taps inward, to 2% of the
-supply at 1.25 times its heavier load (specification, section 11). The
-chip's drop up to the taps adds to it and belongs to the chip's budget. The
-heavier load is memory BIST on all 22 macros, which the chip sees twice when
-both copies run BIST at once.
+.. table:: Tap pins
 
-4. Timing at the ports
+   ====== ================ ==========================
+   Rail   Edges            Centre x (um)
+   ====== ================ ==========================
+   VDD    north and south  478.7, 1,481.8, 2,484.9
+   VSS    north and south  524.7, 1,527.8, 2,530.9
+   ====== ================ ==========================
+
+The block holds its static drop, from the taps inward, to 2% of the supply
+at 1.25 times its heavier load (specification, section 11). The chip's
+drop up to the taps adds to it and belongs to the chip's budget. The
+drops below are the project's own analysis of both loads (``make
+ir-both``) on the routed netlist of R13, with the six tap pins of
+each rail as the only sources.
+
+.. table:: Static drop at 1.25 times each load
+
+   ========== ========== ========= ========= ===========
+   Load       Power      VDD       VSS       Limit
+   ========== ========== ========= ========= ===========
+   Streaming  179.2 mW   7.66 mV   7.47 mV   24.0 mV (2%)
+   BIST       260.0 mW   7.94 mV   8.09 mV   24.0 mV (2%)
+   ========== ========== ========= ========= ===========
+
+Memory BIST on all 22 macros is the heavier load. The current that each tap
+pin carries with BIST running is listed below for one block, from the same
+analysis. When both copies run BIST together, as a chip-level memory test
+will, the chip's grid feeds two such sets of taps, 433.4 mA on each rail at
+the load and 541.7 mA at 1.25 times. The largest current of one tap pin is
+54.1 mA at 1.25 times, on the VSS pin of the middle column at the north
+edge.
+
+.. table:: Tap current with BIST on all 22 macros, one block
+
+   ====== ====== ============= =========== ======================
+   Rail   Edge   Centre x (um) At the load At 1.25 times the load
+   ====== ====== ============= =========== ======================
+   VDD    south  478.7          27.61 mA    34.51 mA
+   VDD    north  478.7          28.38 mA    35.47 mA
+   VDD    south  1,481.8        40.39 mA    50.49 mA
+   VDD    north  1,481.8        42.90 mA    53.63 mA
+   VDD    south  2,484.9        39.23 mA    49.03 mA
+   VDD    north  2,484.9        38.19 mA    47.73 mA
+   VSS    south  524.7          28.26 mA    35.33 mA
+   VSS    north  524.7          28.98 mA    36.23 mA
+   VSS    south  1,527.8        43.24 mA    54.05 mA
+   VSS    north  1,527.8        43.30 mA    54.13 mA
+   VSS    south  2,530.9        36.38 mA    45.48 mA
+   VSS    north  2,530.9        36.53 mA    45.67 mA
+   Sum                         216.70 mA   270.87 mA
+   ====== ====== ============= =========== ======================
+
+5. Timing at the ports
 ======================
 
 The port budgets below are those of the specification, section 12.1, seen
-from the chip. They count from the block's mean clock arrival. The Liberty
-view carries the clock insertion delay inside the block, so the chip
-balances its tree to the neighbors' registers with that delay included.
+from the chip. They count from the block's mean clock arrival (section 3).
 
 .. table:: Chip side of the port budgets
 
@@ -118,8 +232,27 @@ The budgets hold for a driver no weaker than ``sg13g2_buf_4`` and a load of
 at most 10 fF at each port. ``rst_n`` and ``trst_n`` are asynchronous.
 ``rst_n`` is released inside through a synchronizer, except in test mode.
 
-5. Test mode
-============
+6. Test
+=======
+
+6.1 Test-mode constraints
+-------------------------
+
+Each sign-off mode has its own SDC view (section 8). Scan shift is timed
+with ``nsb_shift.sdc`` and scan capture with ``nsb_capture.sdc``. The modes
+hold the values below by case analysis. ``test_mode`` is a bit of the TAP,
+and the BIST enable is the controller's own register.
+
+.. table:: Modes and case values
+
+   ========= ======== ========= ============= ============= =================
+   Mode      SDC view ``clk``   ``test_mode`` ``scan_en``   BIST enable
+   ========= ======== ========= ============= ============= =================
+   func      func     130 MHz   0             0             0
+   bist      bist     130 MHz   0             0             1
+   shift     shift    25 MHz    1             1             held low in test
+   capture   capture  130 MHz   1             0             held low in test
+   ========= ======== ========= ============= ============= =================
 
 The chip's test controller must keep to the rules below.
 
@@ -135,11 +268,86 @@ The chip's test controller must keep to the rules below.
 
 While ``scan_en`` is 1 the macros' enables are held low, and in capture the
 macros' functional ports work, so capture patterns can write and read them.
-The chain order is written at layout and delivered with the netlist. Memory
-BIST is started and read through the TAP with ``test_mode`` at 0 (NSB
-Interface, section 5.3). Streaming goes on during a run, with zero outputs.
+The 16 chains hold 975 or 976 scan flops each, with 31 lockup latches, and
+their order is delivered in ``nsb_scan_chains.txt`` (section 8). The TAP's
+registers are not on the chains.
 
-6. Views
+6.2 TAP instructions
+--------------------
+
+The instruction register is 4 bits long and selects the data registers
+below. Opcodes not listed select BYPASS, and data registers shift least
+significant bit first. The fields are given in NSB Interface, section 5.2.
+
+.. table:: Instructions
+
+   ============= ====== =========== ==============================================
+   Instruction   Opcode DR length   Use
+   ============= ====== =========== ==============================================
+   IDCODE        0x1    32          Reset value of the instruction register
+   SCAN_CTRL     0x2    1           ``test_mode``
+   BIST_CTRL     0x3    1           BIST request level
+   BIST_STATUS   0x4    26          ack, busy, done, pass, one fail flag a macro
+   BIST_FAIL     0x5    15          First failing macro and word address
+   STATUS        0x6    12          Active set, refresh state, dropped nulls
+   BYPASS        0xF    1           Captures 0
+   ============= ====== =========== ==============================================
+
+6.3 Memory BIST
+---------------
+
+Memory BIST runs on all 22 macros at once, with ``test_mode`` at 0 and
+``scan_en`` at 0. Streaming may go on during a run and gives zero outputs.
+A run is started and read through the TAP as follows.
+
+1. Read BIST_STATUS and check that ack (bit 0) and busy (bit 1) are 0.
+2. Write 1 to BIST_CTRL. The run counts from that Update-DR.
+3. Poll BIST_STATUS until done (bit 2) is 1. The run takes at most
+   10,000 ``clk`` cycles, and done was read 9,308 cycles after the
+   request on the routed netlist of R13 (``make checks``).
+4. Read BIST_STATUS (26 bits) and BIST_FAIL (15 bits).
+5. Write 0 to BIST_CTRL before the next run, which starts only on a rising
+   request.
+
+The values read in step 4 are listed below. Macro m is numbered 0 to 5 for
+basis macros B0 to B5, and 6 + 8b + e for the weight macro of bank b and
+element e.
+
+.. table:: BIST results read through the TAP
+
+   ====================== ==================================== ===================================
+   Result                 BIST_STATUS                          BIST_FAIL
+   ====================== ==================================== ===================================
+   Every macro passes     0x000000D: ack 1, busy 0, done 1,    valid (bit 14) 0
+                          pass 1, no fail flag
+   Macro m fails first,   0x0000005 with bit 4+m set, and the  0x4000 + 512 m + a: valid 1, macro
+   at word a              bit of every other failing macro     m in bits 13 to 9, address a in
+                                                               bits 8 to 0
+   ====================== ==================================== ===================================
+
+After a passing run BIST_FAIL keeps the macro and address fields of the
+last failing run, so they have a meaning only while valid is 1. In the
+fault run of the project's own test (``make checks-bad``), weight macro 17 with bit 9
+of word 90 stuck read back BIST_STATUS 0x0200005 (done, fail flag of macro 17)
+and BIST_FAIL 0x625A (valid, macro 17, address 90).
+
+7. Metal density
+================
+
+The block is delivered without metal fill, and the sign-off command does
+not check density. The kit's density deck on the block's GDS (run R12, on
+the layout before the macro gaps, which move no layer's density by more
+than the gaps' area) finds no layer over a maximum. Metal1 to Metal4, Activ and TopMetal2 are
+below their global minimum, and Metal2, Metal3 and Metal4 are also below
+25% in 800 um windows inside the block, down to 6.4% on Metal4. The chip's
+fill must therefore add Metal2, Metal3 and Metal4 inside the block's
+outline, not only around it, and must bring TopMetal2, which is left to the
+chip, to 25% over the block with its grid and fill. The abstract LEF blocks
+every layer up to TopMetal1 over the whole die, so the fill must run on the
+merged GDS. The delivered SPEF holds no fill, so the block's timing must be
+checked again with the fill in.
+
+8. Views
 ========
 
 The hand-off views are listed below. All are written from the routed
@@ -194,7 +402,7 @@ on the inputs.
 The kit's extraction rules hold one process model, so one SPEF file
 serves both corners. The SDC files are written flat from the routed
 layout, and their port delays name as reference pin the register clock pin
-nearest the mean clock arrival at both corners (section 4).
+nearest the mean clock arrival at both corners (section 5).
 
 Each pin-order file lists the pins of one edge, south to north on the
 west and east edges and west to east on the north edge. A position is the
@@ -222,11 +430,11 @@ compares the views below and fails on any line it can't read.
                                   through scan inputs, lockup latches and buffers to the
                                   AND gate with ``test_mode`` before ``scan_out[c]``,
                                   element by element
-   SDC, netlist                   Clocks, uncertainties, the port budgets of section 4 and
+   SDC, netlist                   Clocks, uncertainties, the port budgets of section 5 and
                                   their reference pins, and the case values of each mode
    ============================== ==========================================================
 
-7. Latency and alignment
+9. Latency and alignment
 ========================
 
 A beat sampled at the west pins leaves on the east pins 8 cycles later, for

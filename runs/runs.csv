@@ -7,3 +7,7 @@ r05,5cb73f6,route,0.528,0.0,0.068,,36880,5665400,118332,flow extraction only; st
 r07,7cb48e3,signoff,0.747,0.0,0.035,1910,0,5665391,117052,whole sign-off run: every check passes; fails only on pending rows under which nothing fails; overflow is of derated capacity; router and KLayout DRC clean
 r08,62b08c3,signoff,0.747,0.0,0.035,1910,0,5665391,117052,SIGNOFF PASS on the layout of R07; 29 checks pass; project checks pass
 r09,cab4963,signoff,0.747,0.0,0.035,1910,0,5665391,117052,SIGNOFF PASS at the final layout and bench model; make signoff 90 min including the project checks, all passing
+r10,8128c47,rtl,,,,,,,,refresh run checks the exact refresh time; mutants 30 of 30 and control 20 of 20
+r11,205d398,route,,,,,,,,IR trace of both grids at one load; macro load counted once; BIST 7.27 mV of 24 mV (VSS) on the layout of 5125f97
+r12,557a553,route,,,,,,5665391,,kit density deck on the GDS: 9 of 37 rules below their minimum; no layer over a maximum
+r13,85eb5ab,signoff,0.832,0.0,0.111,2410,,5665391,119644,record written by the recorded figures' checks; the whole run before the macro gaps stopped on 5890 DRC markers at abutting macros; overflow is of derated capacity
