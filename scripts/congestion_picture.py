@@ -10,6 +10,8 @@ import re
 import subprocess
 import sys
 
+from congestion_report import read_report, read_sizes
+
 SCALE_UM = 4.0
 
 BACKGROUND = (24, 24, 24)
@@ -48,56 +50,13 @@ def read_def(path):
     return units, die, macros
 
 
-def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    macro = words[1]
-                elif words[:1] == ["SIZE"] and macro:
-                    sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
-
-
-def read_report(path):
-    edges = []
-    box = re.compile(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
-    load = re.compile(r"capacity:(\d+) usage:(\d+) congestion:(\d+)")
-    current = None
-    with open(path) as handle:
-        for line in handle:
-            text = line.strip()
-            if text.startswith("violation type:"):
-                current = {"kind": text.split(":", 1)[1].strip()}
-            elif text.startswith("srcs:"):
-                continue
-            elif text.startswith("comment:"):
-                match = load.search(text)
-                if current is None or not match:
-                    fail(f"unparsed line in {path}: {text}")
-                current["capacity"], current["usage"], current["over"] = map(int, match.groups())
-            elif text.startswith("bbox"):
-                match = box.search(text)
-                if current is None or not match or "over" not in current:
-                    fail(f"unparsed line in {path}: {text}")
-                current["box"] = tuple(float(value) for value in match.groups())
-                edges.append(current)
-                current = None
-            elif text:
-                fail(f"unparsed line in {path}: {text}")
-    return edges
-
-
 def main():
     if len(sys.argv) < 5:
         fail("usage: congestion_picture.py DEF REPORT PNG LEF...")
     def_path, report_path, png_path = sys.argv[1:4]
     macro_size = read_sizes(sys.argv[4:])
     units, die, macros = read_def(def_path)
-    edges = read_report(report_path)
+    edges = read_report(report_path, fail)
 
     width_um = (die[2] - die[0]) / units
     height_um = (die[3] - die[1]) / units

@@ -12,6 +12,8 @@
 import re
 import sys
 
+from congestion_report import read_report, read_sizes
+
 HORIZONTAL = ("Metal3", "Metal5")
 VERTICAL   = ("Metal2", "Metal4")
 # Metal1 to Metal4 are blocked over the macros, Metal5 is not
@@ -23,51 +25,6 @@ def fail(message):
     sys.exit(1)
 
 
-def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    macro = words[1]
-                elif words[:1] == ["SIZE"] and macro:
-                    sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
-
-
-def read_report(path):
-    edges = []
-    box = re.compile(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
-    load = re.compile(r"capacity:(\d+) usage:(\d+) congestion:(\d+)")
-    current = None
-    with open(path) as handle:
-        for line in handle:
-            text = line.strip()
-            if text.startswith("violation type:"):
-                current = {"kind": text.split(":", 1)[1].strip().split()[0].lower()}
-            elif text.startswith("comment:"):
-                match = load.search(text)
-                if current is None or not match:
-                    fail(f"unparsed line in {path}: {text}")
-                current["capacity"], current["usage"], current["over"] = map(int, match.groups())
-            elif text.startswith("bbox"):
-                match = box.search(text)
-                if current is None or not match or "over" not in current:
-                    fail(f"unparsed line in {path}: {text}")
-                current["box"] = tuple(float(value) for value in match.groups())
-                edges.append(current)
-                current = None
-            elif text and not text.startswith("srcs:"):
-                fail(f"unparsed line in {path}: {text}")
-    if not edges:
-        fail(f"no congested edge in {path}")
-    return edges
-
-
-# Wire segments of the preferred direction, from the NETS and
-# SPECIALNETS sections: layer -> list of (fixed, low, high, half width)
 def read_def(path, sizes):
     units = None
     tracks = {}
@@ -175,7 +132,7 @@ def main():
         fail("usage: route_margin.py DEF REPORT COUNT LEF...")
     def_path, report_path, count = sys.argv[1], sys.argv[2], int(sys.argv[3])
     sizes = read_sizes(sys.argv[4:])
-    edges = read_report(report_path)
+    edges = read_report(report_path, fail)
     units, tracks, macros, signal, supply = read_def(def_path, sizes)
 
     print(f"{'x_um':>8} {'y_um':>8} {'kind':<10} {'global cap/use':>14}   "
