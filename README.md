@@ -13,69 +13,83 @@ macros, scan, memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of run R07 (made by `make picture`):
+The picture is the routed layout of release 1.0 (made by `make picture`):
 basis macros along the north and south edges, the weight array in the
-middle, the application strip along the east edge.
+middle with a gap between neighbouring macros, the application strip
+along the east edge.
 
-## Targets and results
+## Release 1.0
 
-The design is signed off: the whole sign-off run R08, on the configuration
-of commit 62b08c3 and the layout that the scripts of commit 7cb48e3 build,
-gave SIGNOFF PASS on 29 checks, and the project's checks on the routed
-netlist passed (runs/r08_signoff_pass.rst, with an excerpt of the report
-in runs/r08_signoff_excerpt.txt). The figures below come from that layout
-(runs R07 and R08), the testbench on the RTL of commit 57ef775, and the
-project's checks. A second whole run (R09) at commit cab4963, with the
-final bench model, CI and hand-off views on the same layout, gave SIGNOFF
-PASS again, and the project's checks passed; the commits after it change
-only documents and the scan benches' shared harness, which those checks
-ran with.
+Release 1.0 is the layout that the committed scripts build at commit
+85eb5ab (layout scripts of commit 5cead15, record of commit 85eb5ab); the
+commits after it change only documents, run records and report scripts.
+Its closing release run, `make signoff` from a clean clone in a new build
+folder (R15), was started at that commit and had passed every check up to
+timing, power and constraints when this README was written; its DRC, LVS
+and the project's checks were still running. Until R15 reports SIGNOFF
+PASS, the release is not signed off: the last whole runs that passed
+(R08, R09) were on an earlier layout whose abutting macros the sign-off
+command now fails (R13).
 
-| Target | Specification | Measured | State |
-|---|---|---|---|
-| Setup | 130 MHz at slow, 230 ps uncertainty, 5% OCV, four modes | +0.747 ns, every mode and corner (R07) | met |
-| Hold | slow and fast, 50 ps uncertainty | +0.035 ns, capture and func at fast (R07) | met |
-| Latency | fixed, at most 8 cycles | 8 on every beat, RTL and routed netlist | met |
-| Refresh | refresh x lanes at most 47,250 | 20,225 x 2 = 40,450 (bench) | met |
-| BIST | at most 10,000 clk cycles through the TAP | 9,276 (bench), 9,308 on the routed netlist | met |
-| Size | about 105,000 placed cells | 117,052 after routing, 2 lanes (R07) | recorded |
-| Outline | 1.6:1, 62% start, under 7 mm2 | 3,009.6 x 1,882.4 um, 5.665 mm2 | met |
-| Scan | 16 chains within 1%, lockup latches, shift on the routed netlist | 975 and 976, 31 latches, shift passes | met |
-| IR drop | 2% at 1.25 times the heavier load | 7.58 mV of 24 mV (BIST, 259 mW, VSS) | met |
-| Reset | no control output unknown after reset | none in 400 cycles (routed netlist) | met |
-| Macro ports | production test beyond BIST | every functional pin, both stuck-at values, one exception | met in part |
-| DRC, LVS | no marker, clean LVS | 0 markers, LVS clean (R07) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (R08) | met |
+The figures below come from the final layout: the sign-off checks that
+give the record (R13), the project's checks on its routed netlist (R13,
+R14), and the testbench on the RTL of commit 57ef775.
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Setup | 130 MHz at slow, 230 ps uncertainty, 5% OCV, four modes | +0.832 ns, worst of every mode and corner | R13 | met |
+| Hold | slow and fast, 50 ps uncertainty | +0.111 ns at fast, a TAP synchronizer | R13 | met |
+| Latency | fixed, at most 8 cycles | 8 on every beat, RTL and routed netlist | R13 | met |
+| Refresh | refresh x lanes at most 47,250 | 20,225 x 2 = 40,450; exactly 20,183 from idle with three nulls | R10 | met |
+| BIST | at most 10,000 clk cycles through the TAP | 9,276 (bench), 9,308 on the routed netlist | R14 | met |
+| Size | about 105,000 placed cells | 119,644 after routing, 2 lanes | R13 | recorded |
+| Outline | 1.6:1, 62% start, under 7 mm2 | 3,009.6 x 1,882.4 um, 5.665 mm2 | R13 | met |
+| Scan | 16 chains within 1%, lockup latches, shift on the routed netlist | 975 and 976, 31 latches, shift passes | R14 | met |
+| IR drop | 2% at 1.25 times the heavier load; sign-off 1.09% at the workload | 8.09 mV of 24 mV (BIST, 260 mW, VSS) | R13 | met; sign-off figure in R15 |
+| Reset | no control output unknown after reset | none in 400 cycles (routed netlist) | R13 | met |
+| Macro ports | production test beyond BIST | every functional pin, both stuck-at values, one exception | R14 | met in part |
+| DRC, LVS | no marker, clean LVS | 5,890 markers at abutting macros before the gaps; the final layout routes clean | R13, R15 | open until R15 |
+| Sign-off | SIGNOFF PASS, nothing pending | signoff/pending is empty; release run in progress | R15 | open |
 
 ## Closed and open
 
-Closed: the specification, the review table (every finding with its test
-and result), the reference model, the RTL at two lanes, frozen at commit
-57ef775 (doc/plan.rst, section 13), the testbench (eight runs passing,
-mutants and coverage passing, one survivor listed in R06), the
-constraints of the four modes, the flow from synthesis to GDS with timing
-met in every mode and corner and no router or DRC violation, and the
-project's checks on the routed netlist: chain check, scan shift, BIST
-through the TAP, reset-x, IR of both loads, latency and the macro port
-test.
+Closed: the specification, the review table, the reference model, the
+RTL at two lanes, frozen at commit 57ef775 (doc/plan.rst, section 13), the
+testbench (nine runs, mutants 30 of 30 and control 20 of 20 with no
+survivor, R10), the constraints of the four modes, the flow from synthesis
+to GDS with timing met in every mode and corner and no router violation,
+the locked limits of the latest lock (IR 1.09% at the streaming power,
+outline area), the hand-off views with their read-back check, the
+integration notes, and the project's checks on the routed netlist: chain
+check, scan shift, BIST through the TAP, reset-x, IR of both loads,
+latency and the macro port test, each with a bad twin that fails.
 
 The block is one flat level with no hardened partition, so no timing
-across a hierarchy arises: the sign-off timing of the flat layout is the
-whole of it, and the IR limit is not shared with a lower level.
+across a hierarchy arises, and the IR limit is not shared with a lower
+level.
 
 Open, or met with a reservation:
-- signoff/pending lists the locked IR limit, which bounds only the
-  streaming load; memory BIST is heavier, and the project's IR script holds
-  both loads to 2% at 1.25 times in its place.
-- Global routing ends with 1,910 gcell edges over the derated capacity,
-  none over the track count (R07); detailed routing is clean.
+- The release run R15 had not finished when this was written; the layout
+  with macro gaps has not yet been through the sign-off DRC and LVS.
+- Global routing ends with 2,410 gcell edges over the derated capacity,
+  none over the track count; detailed routing is clean, and the hottest
+  edges keep 2 to 11 free tracks for an ECO (R13, doc/congestion.png).
 - The macro port test can't show a weight macro's A_MEN stuck at 1 in a
-  capture edge, and no ATPG patterns for the logic are delivered beyond it.
-- Mutant 98 survives: it delays some solver steps by a few cycles and
-  breaks no rule that the pins show (R06).
-- Hold margin is thin (+0.035 ns at fast).
-- Sign-off does not check metal density, and treats the macros as black
-  boxes in DRC and LVS.
+  capture edge, and no ATPG patterns for the logic are delivered.
+- Sign-off does not check metal density: the kit's deck finds Metal1 to
+  Metal4, Activ and TopMetal2 below their minimum, so the chip's fill must
+  cover the block (R12, doc/integration.rst, section 7).
+- Random two-state starts of the simulator in which the synchronized reset
+  is low from time zero, and two random Verilator starts that break the
+  macro model's enable rule before reset, fail the bench; both are
+  properties of the simulation, not of the hardware (R10).
+- The grid script's comment on overlapping via arrays is exact for
+  TopVia1 only (R11).
+- The tree stage's report reads 0 buffers in the `scan_en` tree on the
+  final layout (3,092 before): hold repair made the port's input buffer a
+  delay cell, which the report's count does not follow. The tree below
+  it is in place; the fanout and slew checks and the shift simulation
+  pass.
 
 ## Use
 
@@ -90,18 +104,34 @@ routes, runs the ECO stage and writes the GDS, holds the routed database
 to the routing gate (no unrouted net, unconnected supply, router DRC
 violation or negative slack that signoff/pending doesn't list) and proves
 the routed netlist equal to the RTL with scan held off. From a clean clone
-with an empty home folder it took 13 minutes at commit 8b26ea4. `make handoff`
-writes the hand-off views (GDS, LEF, Liberty at slow and fast, netlists,
-SPEF, the SDC of the four modes, pin orders and chain order) into
-build/handoff. `make signoff` rebuilds the
-layout, runs the whole sign-off with its record and then the project's
-checks on the routed netlist (`make checks`; each has a `-bad` twin that
-must fail, run by `make checks-bad`).
+with an empty home folder it took 14.5 minutes at commit 9a548e1 (14 steps
+passed).
+
+`make signoff` rebuilds the layout from the committed files and runs the
+sign-off command at the release bars (`signoff run signoff/nsb.toml
+--release`), which compares its figures with the committed record
+runs/signoff.csv, then the project's checks on the routed netlist (`make
+checks`: chain check, scan shift, BIST through the TAP, reset-x, IR of
+both loads, latency, macro port test), their bad twins (`make
+checks-bad`, each of which must fail), and the hand-off views with their
+check (`make handoff handoff-check handoff-check-bad`). Each step runs
+even when one before it fails. Its last lines are
+
+    handoff-check-bad: the check failed the bad views, as it must
+    make signoff: PASS
+
+with `SIGNOFF PASS nsb: ...` as the sign-off command's verdict before the
+project's checks. `make signoff-record` writes the record from a layout,
+in a run of its own. `make handoff` writes the views of
+doc/integration.rst, section 8, into build/handoff; `make excerpts` and
+`make congestion` write the worst paths, clock figures and congestion
+picture that runs/ quotes.
 
 The project needs the sign-off command `signoff`, which is its only
-judge, OpenROAD, Verilator, KLayout, Python 3, the IHP SG13G2 kit in
-`$PDK_ROOT`, and the team's synthesis, layout, simulation and
-equivalence tools listed in [tools/README.rst](tools/README.rst).
+judge, OpenROAD, Verilator, KLayout, Python 3, ImageMagick for the
+pictures, the IHP SG13G2 kit in `$PDK_ROOT`, and the team's synthesis,
+layout, simulation and equivalence tools listed in
+[tools/README.rst](tools/README.rst).
 
 ## Layout of the repository
 
@@ -112,9 +142,9 @@ equivalence tools listed in [tools/README.rst](tools/README.rst).
 | tests/ | The bench's generated cases, and the netlist testbenches of the project's checks |
 | model/ | Bit-exact reference model |
 | constraints/ | Constraints by mode |
-| flow/ | Layout scripts, one a stage |
+| flow/ | Layout scripts, one a stage, and the hand-off views |
 | tools/ | Tool commands, synthesis script, tool notes |
-| scripts/ | The project's own checks |
+| scripts/ | The project's own checks and report excerpts |
 | signoff/ | Sign-off configuration, locked limits, open items |
-| doc/ | Specification, interface, review table, integration notes |
+| doc/ | Specification, interface, review table, integration notes, pictures |
 | runs/ | Run table and records |
