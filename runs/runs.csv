@@ -11,3 +11,4 @@ r10,8128c47,rtl,,,,,,,,refresh run checks the exact refresh time; mutants 30 of 
 r11,205d398,route,,,,,,,,IR trace of both grids at one load; macro load counted once; BIST 7.27 mV of 24 mV (VSS) on the layout of 5125f97
 r12,557a553,route,,,,,,5665391,,kit density deck on the GDS: 9 of 37 rules below their minimum; no layer over a maximum
 r13,85eb5ab,signoff,0.832,0.0,0.111,2410,,5665391,119644,record written by the recorded figures' checks; the whole run before the macro gaps stopped on 5890 DRC markers at abutting macros; overflow is of derated capacity
+r15,85eb5ab,signoff,0.832,0.0,0.111,2410,264,5665391,119644,release run from a clean clone: 28 checks and the record pass; DRC fails on 264 NW.b1 markers at the weight array's south face; project checks and bad twins pass; 79 min

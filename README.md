@@ -20,20 +20,22 @@ along the east edge.
 
 ## Release 1.0
 
-Release 1.0 is the layout that the committed scripts build at commit
-85eb5ab (layout scripts of commit 5cead15, record of commit 85eb5ab); the
-commits after it change only documents, run records and report scripts.
-Its closing release run, `make signoff` from a clean clone in a new build
-folder (R15), was started at that commit and had passed every check up to
-timing, power and constraints when this README was written; its DRC, LVS
-and the project's checks were still running. Until R15 reports SIGNOFF
-PASS, the release is not signed off: the last whole runs that passed
-(R08, R09) were on an earlier layout whose abutting macros the sign-off
-command now fails (R13).
+Release 1.0 is not signed off. Its closing run, `make signoff` from a
+clean clone of commit 85eb5ab in a new build folder (R15), passed 28
+sign-off checks, the record check against the committed record among
+them, and every project check and bad twin, but failed DRC on 264 NW.b1
+markers along the south face of the weight array, where the cell row
+under the macros leaves too narrow a PWell (runs/r15_release.rst,
+runs/r15_signoff_excerpt.txt). The earlier whole runs that passed (R08,
+R09) were on a layout whose abutting macros the sign-off command now
+fails; the macro gaps of R13 cleared those markers. signoff/pending lists
+the DRC item with its figure; the fix, one row kept clear along the
+array's faces, is under test.
 
-The figures below come from the final layout: the sign-off checks that
-give the record (R13), the project's checks on its routed netlist (R13,
-R14), and the testbench on the RTL of commit 57ef775.
+The figures below come from the layout of commit 85eb5ab: the sign-off
+checks that give the record (R13), the release run (R15), the project's
+checks on its routed netlist (R14), and the testbench on the RTL of
+commit 57ef775.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -45,11 +47,11 @@ R14), and the testbench on the RTL of commit 57ef775.
 | Size | about 105,000 placed cells | 119,644 after routing, 2 lanes | R13 | recorded |
 | Outline | 1.6:1, 62% start, under 7 mm2 | 3,009.6 x 1,882.4 um, 5.665 mm2 | R13 | met |
 | Scan | 16 chains within 1%, lockup latches, shift on the routed netlist | 975 and 976, 31 latches, shift passes | R14 | met |
-| IR drop | 2% at 1.25 times the heavier load; sign-off 1.09% at the workload | 8.09 mV of 24 mV (BIST, 260 mW, VSS) | R13 | met; sign-off figure in R15 |
+| IR drop | 2% at 1.25 times the heavier load; sign-off 1.09% at the workload | 8.09 mV of 24 mV (BIST, 260 mW, VSS); sign-off ir passes | R13, R15 | met |
 | Reset | no control output unknown after reset | none in 400 cycles (routed netlist) | R13 | met |
 | Macro ports | production test beyond BIST | every functional pin, both stuck-at values, one exception | R14 | met in part |
-| DRC, LVS | no marker, clean LVS | 5,890 markers at abutting macros before the gaps; the final layout routes clean | R13, R15 | open until R15 |
-| Sign-off | SIGNOFF PASS, nothing pending | signoff/pending is empty; release run in progress | R15 | open |
+| DRC, LVS | no marker, clean LVS | LVS clean; 264 NW.b1 markers at the array's south face (5,890 before the macro gaps) | R15 | open |
+| Sign-off | SIGNOFF PASS, nothing pending | SIGNOFF FAIL on drc alone; 28 checks and the record pass | R15 | open |
 
 ## Closed and open
 
@@ -69,8 +71,9 @@ across a hierarchy arises, and the IR limit is not shared with a lower
 level.
 
 Open, or met with a reservation:
-- The release run R15 had not finished when this was written; the layout
-  with macro gaps has not yet been through the sign-off DRC and LVS.
+- DRC: 264 NW.b1 markers at the weight array's south face (R15, listed
+  in signoff/pending), with the fix under test; the release needs a new
+  whole run after it.
 - Global routing ends with 2,410 gcell edges over the derated capacity,
   none over the track count; detailed routing is clean, and the hottest
   edges keep 2 to 11 free tracks for an ECO (R13, doc/congestion.png).
@@ -115,7 +118,8 @@ checks`: chain check, scan shift, BIST through the TAP, reset-x, IR of
 both loads, latency, macro port test), their bad twins (`make
 checks-bad`, each of which must fail), and the hand-off views with their
 check (`make handoff handoff-check handoff-check-bad`). Each step runs
-even when one before it fails. Its last lines are
+even when one before it fails. From a clean clone it took 79 minutes
+(R15). When everything passes, its last lines are
 
     handoff-check-bad: the check failed the bad views, as it must
     make signoff: PASS
