@@ -71,8 +71,11 @@ The hand-off views were written from the rebuilt layout and read back
 3. Fix and what remains
 =======================
 
-One row is now kept clear along the array's south and north faces, with
-the rows split there as in the macro gaps. That layout routes with no
-router violation; its DRC and a new release run are listed in the
-README. The release is not signed off until a whole run gives SIGNOFF
-PASS.
+A fix was built in a scratch checkout but is not in the repository: the
+floorplan also cut the two rows under the weight array's south face and
+over its north face, over the array's width and 4.8 um beyond each side,
+in the same way as the rows in the macro gaps. That layout routed with no
+router violation. The checks that give the record read setup +0.769 ns
+and hold +0.066 ns on it (hold lower than the +0.111 ns of R15, not
+traced), and its DRC run had not finished when the work stopped. The
+release is not signed off until a whole run gives SIGNOFF PASS.

@@ -29,8 +29,9 @@ under the macros leaves too narrow a PWell (runs/r15_release.rst,
 runs/r15_signoff_excerpt.txt). The earlier whole runs that passed (R08,
 R09) were on a layout whose abutting macros the sign-off command now
 fails; the macro gaps of R13 cleared those markers. signoff/pending lists
-the DRC item with its figure; the fix, one row kept clear along the
-array's faces, is under test.
+the DRC item with its figure. A fix that keeps one row clear along the
+array's faces routed clean in a scratch build, but its DRC had not been
+run to the end, and it is not in the repository (R15, section 3).
 
 The figures below come from the layout of commit 85eb5ab: the sign-off
 checks that give the record (R13), the release run (R15), the project's
@@ -72,8 +73,8 @@ level.
 
 Open, or met with a reservation:
 - DRC: 264 NW.b1 markers at the weight array's south face (R15, listed
-  in signoff/pending), with the fix under test; the release needs a new
-  whole run after it.
+  in signoff/pending). The fix of R15, section 3, must be landed, checked
+  by DRC and followed by a new whole run.
 - Global routing ends with 2,410 gcell edges over the derated capacity,
   none over the track count; detailed routing is clean, and the hottest
   edges keep 2 to 11 free tracks for an ECO (R13, doc/congestion.png).
