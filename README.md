@@ -108,8 +108,8 @@ routes, runs the ECO stage and writes the GDS, holds the routed database
 to the routing gate (no unrouted net, unconnected supply, router DRC
 violation or negative slack that signoff/pending doesn't list) and proves
 the routed netlist equal to the RTL with scan held off. From a clean clone
-with an empty home folder it took 14.5 minutes at commit 9a548e1 (14 steps
-passed).
+with an empty home folder it took 17 minutes at commit a861dce, with all
+14 steps passing.
 
 `make signoff` rebuilds the layout from the committed files and runs the
 sign-off command at the release bars (`signoff run signoff/nsb.toml
