@@ -89,6 +89,10 @@ Open, or met with a reservation:
   properties of the simulation, not of the hardware (R10).
 - The grid script's comment on overlapping via arrays is exact for
   TopVia1 only (R11).
+- The floorplan's row splitting in the macro gaps splits nothing at the
+  present macro positions, because cutting the rows at the macros
+  already leaves none there; that no cell stands in a gap was checked
+  once on the routed DEF, and the floorplan check does not yet test it.
 - The tree stage's report reads 0 buffers in the `scan_en` tree on the
   final layout (3,092 before): hold repair made the port's input buffer a
   delay cell, which the report's count does not follow. The tree below
