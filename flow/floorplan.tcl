@@ -177,6 +177,19 @@ for {set row 0} {$row < 8} {incr row} {
     lappend gaps [list [$box_a xMin] [$box_a yMax] [$box_b xMax] [$above yMin]]
   }
 }
+
+# One row kept clear along the array's south and north faces, which are
+# not pin edges. The cell row under the array ended 2.18 um below the
+# macros, and the PWell between the cells' NWell and the macros' was
+# narrower than NW.b1 allows.
+set row_height [expr {round($ROW_HEIGHT * $dbu)}]
+set margin [expr {round($MACRO_GAP_X * $dbu)}]
+set south [[$block findInst [dict get $weight 0,0]] getBBox]
+set north [[$block findInst [dict get $weight 1,7]] getBBox]
+lappend gaps [list [expr {[$south xMin] - $margin}] [expr {[$south yMin] - $row_height}] \
+                   [expr {[$north xMax] + $margin}] [$south yMin]]
+lappend gaps [list [expr {[$south xMin] - $margin}] [$north yMax] \
+                   [expr {[$north xMax] + $margin}] [expr {[$north yMax] + $row_height}]]
 set removed 0
 foreach gap $gaps {
   lassign $gap gx0 gy0 gx1 gy1

@@ -94,17 +94,28 @@ check-floorplan: $(PLACED_DEF)
 	  exit $${PIPESTATUS[0]}
 
 # The check must fail on a placed design with one south basis macro turned
-# to face the die edge and in_bin[0] moved to the east edge
+# to face the die edge, in_bin[0] moved to the east edge, and a row of 100
+# sites put back under the weight array's south face
 check-floorplan-bad: $(PLACED_DEF)
+	@corner=$$(sed -n 's/^ *- u_weight_mem\.gen_bank\\\[0\\\]\.gen_element\\\[0\\\]\.u_ram\.u_macro .* ( \([0-9]*\) \([0-9]*\) ) .*/\1 \2/p' \
+	  $(PLACED_DEF)); \
+	test -n "$$corner" || { echo "check-floorplan-bad: no weight macro A0 in $(PLACED_DEF)"; exit 1; }; \
+	set -- $$corner; \
 	sed -e '0,/512x64_c2_bm_bist + FIXED \(.*\) FS ;/s//512x64_c2_bm_bist + FIXED \1 N ;/' \
 	    -e '/^ *- in_bin\[0\] + NET/,/FIXED/s/FIXED ( [0-9]* /FIXED ( 3000000 /' \
+	    -e "0,/^ROW /s//ROW FACE_ROW CoreSite $$1 $$(($$2 - 3780)) N DO 100 BY 1 STEP 480 0 ;\nROW /" \
 	    $(PLACED_DEF) > $(LAYOUT_DIR)/bad_floorplan.def
 	@CHECK_DEF=$(LAYOUT_DIR)/bad_floorplan.def $(OPENROAD) -no_init -no_splash -exit \
-	  scripts/check_floorplan.tcl | grep -E '^FAIL|misplaced|CHECK'; \
-	status=$${PIPESTATUS[0]}; \
+	  scripts/check_floorplan.tcl > $(LAYOUT_DIR)/reports/check_floorplan_bad.rpt; \
+	status=$$?; \
+	grep -E '^FAIL|misplaced|CHECK' $(LAYOUT_DIR)/reports/check_floorplan_bad.rpt; \
 	if [ $$status -eq 0 ]; then \
 	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
 	fi; \
+	for item in 'B3 pins face north' 'south face of the array clear' 'pins'; do \
+	  grep -q "^FAIL .*$$item" $(LAYOUT_DIR)/reports/check_floorplan_bad.rpt \
+	    || { echo "check-floorplan-bad: no failure for $$item"; exit 1; }; \
+	done; \
 	echo "check-floorplan-bad: the check failed the bad floorplan, as it must"
 
 # ======================================================================

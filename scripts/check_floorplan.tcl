@@ -260,6 +260,51 @@ check [expr {$unplaced == 0}] "$unplaced cells unplaced"
 check [expr {$intruders == 0}] "$intruders cells on macros or keep-outs"
 
 # ======================================================================
+# Clearance at the macros' back and side faces
+# ======================================================================
+
+# No row and no cell in a gap between macros, nor within one row of the
+# weight array's south and north faces. A cell's NWell there would leave
+# less PWell to the macros' own than the kit's NW.b1 allows.
+proc between {west east} {
+  list [lindex $west 2] [lindex $west 1] [lindex $east 0] [lindex $west 3]
+}
+set clear [list "B0 to B1" [between [lindex [dict get $basis 0] 1] [lindex [dict get $basis 1] 1]] \
+                "B3 to B4" [between [lindex [dict get $basis 3] 1] [lindex [dict get $basis 4] 1]]]
+for {set element 0} {$element < 8} {incr element} {
+  lappend clear "A$element to B$element" \
+    [between [lindex [dict get $weight 0,$element] 1] [lindex [dict get $weight 1,$element] 1]]
+  if {$element % 2 == 1 && $element < 7} {
+    lappend clear "rows $element and [expr {$element + 1}]" \
+      [list $array_x0 [lindex $rows [expr {2 * $element + 1}]] $array_x1 [lindex $rows [expr {2 * $element + 2}]]]
+  }
+}
+set face_x0 [expr {$array_x0 - $MACRO_GAP_X}]
+set face_x1 [expr {$array_x1 + $MACRO_GAP_X}]
+lappend clear "south face of the array" [list $face_x0 [expr {$array_y0 - $ROW_HEIGHT}] $face_x1 $array_y0]
+lappend clear "north face of the array" [list $face_x0 $array_y1 $face_x1 [expr {$array_y1 + $ROW_HEIGHT}]]
+
+set row_boxes {}
+foreach row [$block getRows] {
+  lappend row_boxes [box_um [$row getBBox]]
+}
+foreach {name box} $clear {
+  set rows_in 0
+  foreach row_box $row_boxes {
+    if {[overlap $row_box $box] > 1e-6} {
+      incr rows_in
+    }
+  }
+  set cells_in 0
+  foreach cell $cells {
+    if {[overlap [lindex $cell 0] $box] > 1e-6} {
+      incr cells_in
+    }
+  }
+  check [expr {$rows_in == 0 && $cells_in == 0}] "$name clear: $rows_in rows, $cells_in cells"
+}
+
+# ======================================================================
 # Utilization
 # ======================================================================
 
