@@ -157,8 +157,36 @@ set_propagated_clock [all_clocks]
 constrain_scan_outputs
 estimate_parasitics -placement
 
-# A buffer of its own at every port, which the repairs keep
+# A buffer of its own at every port
 buffer_ports -buffer_cell $PORT_BUFFER
+
+# Setup repair removes buffers, port buffers among them, and once left
+# trst_n wired straight to a TAP register's reset. Each port buffer and
+# its port net are therefore held through every later repair.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set held 0
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] in $clock_ports} {
+    continue
+  }
+  set net [get_nets -of_objects $port]
+  set direction [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+  set pins [get_pins -of_objects $net -filter "direction == $direction"]
+  set cells [get_cells -of_objects $pins]
+  if {[llength $pins] != 1 || ![string match sg13g2_buf_* [get_property [get_lib_cells -of_objects $cells] name]]} {
+    error "port [get_full_name $port] has no buffer of its own"
+  }
+  set_dont_touch $cells
+  set_dont_touch $net
+  incr held
+}
+puts "cts: $held port buffers held"
+
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
