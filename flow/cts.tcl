@@ -187,7 +187,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 puts "cts: $held port buffers held"
 
-repair_design
+repair_design -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement

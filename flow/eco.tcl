@@ -40,16 +40,6 @@ set report [open $reports/6_4_eco_before.rpt a]
 puts $report "violations: $found"
 close $report
 
-# Extraction takes about 0.06 ns of hold from the SRAM data inputs that
-# the tree stage left at the margin, so hold is repaired up to the margin
-# again here, where setup has over 0.5 ns to spare
-set repair [expr {[sta::worst_slack_cmd min] < $HOLD_MARGIN}]
-dict for {kind count} $found {
-  if {$count > 0} {
-    set repair 1
-  }
-}
-
 # ======================================================================
 # Repair
 # ======================================================================
@@ -63,55 +53,51 @@ proc cell_states {} {
   return $states
 }
 
-if {$repair} {
-  remove_fillers
-  set before [cell_states]
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $SETUP_MARGIN
-  repair_timing -hold -hold_margin $HOLD_MARGIN
-  detailed_placement
+# Extraction takes about 0.06 ns of hold from the SRAM data inputs that
+# the tree stage left at the margin, so hold is repaired up to the margin
+# again here, where setup has over 0.5 ns to spare. The repair runs even
+# with no violation counted, because a load under its limit here can be
+# over it at sign-off's slow corner.
+remove_fillers
+set before [cell_states]
+global_route -start_incremental
+repair_design -cap_margin $CAP_MARGIN
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
 
-  # New, resized and moved cells lose the wires of their nets
-  set touched [dict create]
-  dict for {name state} [cell_states] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-      continue
-    }
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
+# New, resized and moved cells lose the wires of their nets
+set touched [dict create]
+dict for {name state} [cell_states] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
     }
   }
-  puts "eco: [dict size $touched] nets routed again"
-
-  global_route -end_incremental
-  repair_antennas $ANTENNA_CELL -ratio_margin $ANTENNA_MARGIN
-  filler_placement $FILL_CELLS
-  global_connect
-  detailed_route -output_drc $reports/6_4_eco_drc.rpt -verbose 1
-  write_db $results/6_4_eco.odb
-
-  extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-  write_spef $results/6_4_eco.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $results/6_4_eco.spef
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
-} else {
-  # Extraction drops the router's patches, so the routed database is
-  # copied rather than written again
-  file copy -force $results/6_3_route.odb $results/6_4_eco.odb
-  # The copy keeps its source's date, which would leave the stage out of
-  # date for make
-  file mtime $results/6_4_eco.odb [clock seconds]
+}
+puts "eco: [dict size $touched] nets routed again"
+
+global_route -end_incremental
+repair_antennas $ANTENNA_CELL -ratio_margin $ANTENNA_MARGIN
+filler_placement $FILL_CELLS
+global_connect
+detailed_route -output_drc $reports/6_4_eco_drc.rpt -verbose 1
+write_db $results/6_4_eco.odb
+
+extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+write_spef $results/6_4_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/6_4_eco.spef
 }
 
 # ======================================================================

@@ -41,7 +41,7 @@ report_stage $reports/6_2_grt_summary.rpt
 # Repair only what the routes broke, on incremental routes
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   global_route -start_incremental
-  repair_design
+  repair_design -cap_margin $CAP_MARGIN
   repair_timing -setup -setup_margin $SETUP_MARGIN
   repair_timing -hold -hold_margin $HOLD_MARGIN
   detailed_placement

@@ -168,6 +168,10 @@ set HOLD_MARGIN  0.1
 set SETUP_MARGIN 0.0
 set PORT_BUFFER  sg13g2_buf_4
 
+# Sign-off's slow corner takes 1.12 times the extraction rules' nominal
+# capacitance, so the repairs keep each load 15% under its limit
+set CAP_MARGIN   15
+
 # ======================================================================
 # Routing
 # ======================================================================
