@@ -161,8 +161,9 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $PORT_BUFFER
 
 # Setup repair removes buffers, port buffers among them, and once left
-# trst_n wired straight to a TAP register's reset. Each port buffer and
-# its port net are therefore held through every later repair.
+# trst_n wired straight to a TAP register's reset. Each port buffer is
+# therefore held through every later repair. Its port net stays free, so
+# that antenna repair can still put a diode on it.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -182,7 +183,6 @@ foreach port [concat [all_inputs] [all_outputs]] {
     error "port [get_full_name $port] has no buffer of its own"
   }
   set_dont_touch $cells
-  set_dont_touch $net
   incr held
 }
 puts "cts: $held port buffers held"

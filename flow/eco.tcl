@@ -25,6 +25,12 @@ write_spef $results/6_3_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $results/6_3_route.spef
 }
+
+# The port budgets count from the register nearest the mean clock
+# arrival, which is picked as the constraints are read. Read them again
+# on the extracted wires, where sign-off picks it.
+read_sdc $::env(SDC_FILE)
+constrain_scan_outputs
 report_stage $reports/6_4_eco_before.rpt
 
 proc violations {} {
