@@ -119,7 +119,7 @@ Each clock has its own tree inside the block, from its north pin to every
 register. The macros' clock pins sit on early branches of the ``clk`` tree
 (specification, section 10). The insertion delays below, in ns, are
 the late arrivals from the pin, without OCV derates, on the routed layout
-with the parasitics of sign-off run R13 (``make excerpts``). Skew is the
+with the parasitics of sign-off run R17 (``make excerpts``). Skew is the
 spread of the arrivals over all registers of the clock.
 
 .. table:: Clock insertion delay
@@ -128,10 +128,10 @@ spread of the arrivals over all registers of the clock.
    Clock   Corner  Registers, mean (min to max) Register     Macros, mean Macro offset
                                                 skew
    ======= ======= ============================ ============ ============ ============
-   ``clk`` slow    2.666 (2.543 to 2.979)       0.436        1.634        1.032
-   ``clk`` fast    1.109 (1.050 to 1.302)       0.253        0.672        0.438
-   ``tck`` slow    0.940 (0.922 to 0.967)       0.045
-   ``tck`` fast    0.407 (0.400 to 0.427)       0.027
+   ``clk`` slow    2.954 (2.749 to 3.186)       0.437        1.889        1.065
+   ``clk`` fast    1.315 (1.206 to 1.466)       0.259        0.794        0.521
+   ``tck`` slow    0.889 (0.878 to 0.912)       0.034
+   ``tck`` fast    0.401 (0.393 to 0.438)       0.045
    ======= ======= ============================ ============ ============ ============
 
 The port budgets of section 5 count from the mean arrival at the block's
@@ -141,8 +141,8 @@ than the channelizer's and the synthesis bank's register clocks by the mean
 register insertion delay above, at both corners, or the chip's timing must
 be closed with the Liberty views or the SPEF, which include it. The same
 holds for ``tck`` against the chip's TAP. At the port registers the skew
-is smaller than over all registers: 0.254 ns at slow and 0.135 ns at fast
-on ``clk``, and 0.020 and 0.019 ns on ``tck`` (sign-off run R13, ``clocks``
+is smaller than over all registers: 0.101 ns at slow and 0.066 ns at fast
+on ``clk``, and 0.023 and 0.034 ns on ``tck`` (sign-off run R17, ``clocks``
 check).
 
 4. Supply
@@ -169,7 +169,7 @@ The block holds its static drop, from the taps inward, to 2% of the supply
 at 1.25 times its heavier load (specification, section 11). The chip's
 drop up to the taps adds to it and belongs to the chip's budget. The
 drops below are the project's own analysis of both loads (``make
-ir-both``) on the routed netlist of R13, with the six tap pins of
+ir-both``) on the routed netlist of R17, with the six tap pins of
 each rail as the only sources.
 
 .. table:: Static drop at 1.25 times each load
@@ -177,15 +177,15 @@ each rail as the only sources.
    ========== ========== ========= ========= ===========
    Load       Power      VDD       VSS       Limit
    ========== ========== ========= ========= ===========
-   Streaming  179.2 mW   7.66 mV   7.47 mV   24.0 mV (2%)
-   BIST       260.0 mW   7.94 mV   8.09 mV   24.0 mV (2%)
+   Streaming  178.8 mW   8.36 mV   7.44 mV   24.0 mV (2%)
+   BIST       259.7 mW   8.66 mV   7.93 mV   24.0 mV (2%)
    ========== ========== ========= ========= ===========
 
 Memory BIST on all 22 macros is the heavier load. The current that each tap
 pin carries with BIST running is listed below for one block, from the same
 analysis. When both copies run BIST together, as a chip-level memory test
-will, the chip's grid feeds two such sets of taps, 433.4 mA on each rail at
-the load and 541.7 mA at 1.25 times. The largest current of one tap pin is
+will, the chip's grid feeds two such sets of taps, 432.8 mA on each rail at
+the load and 541.0 mA at 1.25 times. The largest current of one tap pin is
 54.1 mA at 1.25 times, on the VSS pin of the middle column at the north
 edge.
 
@@ -194,19 +194,19 @@ edge.
    ====== ====== ============= =========== ======================
    Rail   Edge   Centre x (um) At the load At 1.25 times the load
    ====== ====== ============= =========== ======================
-   VDD    south  478.7          27.61 mA    34.51 mA
-   VDD    north  478.7          28.38 mA    35.47 mA
-   VDD    south  1,481.8        40.39 mA    50.49 mA
-   VDD    north  1,481.8        42.90 mA    53.63 mA
-   VDD    south  2,484.9        39.23 mA    49.03 mA
-   VDD    north  2,484.9        38.19 mA    47.73 mA
-   VSS    south  524.7          28.26 mA    35.33 mA
-   VSS    north  524.7          28.98 mA    36.23 mA
-   VSS    south  1,527.8        43.24 mA    54.05 mA
+   VDD    south  478.7          27.55 mA    34.44 mA
+   VDD    north  478.7          28.31 mA    35.38 mA
+   VDD    south  1,481.8        40.22 mA    50.27 mA
+   VDD    north  1,481.8        42.96 mA    53.70 mA
+   VDD    south  2,484.9        39.18 mA    48.97 mA
+   VDD    north  2,484.9        38.20 mA    47.75 mA
+   VSS    south  524.7          28.25 mA    35.31 mA
+   VSS    north  524.7          28.93 mA    36.16 mA
+   VSS    south  1,527.8        43.01 mA    53.76 mA
    VSS    north  1,527.8        43.30 mA    54.13 mA
-   VSS    south  2,530.9        36.38 mA    45.48 mA
-   VSS    north  2,530.9        36.53 mA    45.67 mA
-   Sum                         216.70 mA   270.87 mA
+   VSS    south  2,530.9        36.36 mA    45.45 mA
+   VSS    north  2,530.9        36.57 mA    45.71 mA
+   Sum                         216.41 mA   270.51 mA
    ====== ====== ============= =========== ======================
 
 5. Timing at the ports
@@ -304,7 +304,7 @@ A run is started and read through the TAP as follows.
 2. Write 1 to BIST_CTRL. The run counts from that Update-DR.
 3. Poll BIST_STATUS until done (bit 2) is 1. The run takes at most
    10,000 ``clk`` cycles, and done was read 9,308 cycles after the
-   request on the routed netlist of R13 (``make checks``).
+   request on the routed netlist of R17 (``make checks``).
 4. Read BIST_STATUS (26 bits) and BIST_FAIL (15 bits).
 5. Write 0 to BIST_CTRL before the next run, which starts only on a rising
    request.
@@ -335,11 +335,11 @@ and BIST_FAIL 0x625A (valid, macro 17, address 90).
 ================
 
 The block is delivered without metal fill, and the sign-off command does
-not check density. The kit's density deck on the block's GDS (run R12, on
-the layout before the macro gaps, which move no layer's density by more
-than the gaps' area) finds no layer over a maximum. Metal1 to Metal4, Activ and TopMetal2 are
-below their global minimum, and Metal2, Metal3 and Metal4 are also below
-25% in 800 um windows inside the block, down to 6.4% on Metal4. The chip's
+not check density. The kit's density deck on the delivered GDS of the
+released layout (run R17, section 6) finds no layer over a maximum.
+Metal1 to Metal4, Activ and TopMetal2 are below their global minimum, and
+Metal2, Metal3 and Metal4 are also below 25% in 800 um windows inside the
+block, down to 6.3% on Metal4. The chip's
 fill must therefore add Metal2, Metal3 and Metal4 inside the block's
 outline, not only around it, and must bring TopMetal2, which is left to the
 chip, to 25% over the block with its grid and fill. The abstract LEF blocks
