@@ -81,7 +81,7 @@ The repairs after placement now keep each load 15% under its limit
 (``CAP_MARGIN`` in the flow settings, ``repair_design -cap_margin``), and
 the ECO stage's repair runs on every layout, since a load under its limit
 at the flow's extraction raises no violation count there. The closing
-release run of that layout is R17.
+release run, after one more change, is R17.
 
 4. Project checks
 =================
