@@ -112,7 +112,7 @@ check-floorplan-bad: $(PLACED_DEF)
 	if [ $$status -eq 0 ]; then \
 	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
 	fi; \
-	for item in 'B3 pins face north' 'south face of the array clear' 'pins'; do \
+	for item in 'B3 pins face north' 'south face of the array clear' 'signal pins on their edges'; do \
 	  grep -q "^FAIL .*$$item" $(LAYOUT_DIR)/reports/check_floorplan_bad.rpt \
 	    || { echo "check-floorplan-bad: no failure for $$item"; exit 1; }; \
 	done; \
