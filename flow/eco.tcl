@@ -20,11 +20,8 @@ set results $::env(RESULTS_DIR)
 # Timing on extracted wires
 # ======================================================================
 
-extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-write_spef $results/6_3_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/6_3_route.spef
-}
+extract_corners $results/6_3_route $results
+read_corner_parasitics $results/6_3_route
 
 # The port budgets count from the register nearest the mean clock
 # arrival, which is picked as the constraints are read. Read them again
@@ -100,11 +97,8 @@ global_connect
 detailed_route -output_drc $reports/6_4_eco_drc.rpt -verbose 1
 write_db $results/6_4_eco.odb
 
-extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-write_spef $results/6_4_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/6_4_eco.spef
-}
+extract_corners $results/6_4_eco $results
+read_corner_parasitics $results/6_4_eco
 
 # ======================================================================
 # Reports

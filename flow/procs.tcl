@@ -117,3 +117,56 @@ proc constrain_scan_outputs {} {
   set_multicycle_path 0 -hold -to $ports
   set_output_delay -max $budget {*}[at_mean_arrival clk] $ports
 }
+
+# Extraction rules with every capacitance scaled, for one corner. The
+# kit's rules are nominal only, and sign-off takes its slow and fast
+# corners at fixed multiples of their capacitance. Resistance is kept.
+proc write_corner_rules {path factor} {
+  set source [open $::PLATFORM_DIR/rcx_patterns.rules]
+  set target [open $path w]
+  set section ""
+  set in_table 0
+  set scaled 0
+  while {[gets $source line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] eq "Metal"} {
+      set section [lindex $fields 2]
+    } elseif {[lindex $fields 0] eq "DIST" && [lindex $fields 1] eq "count"} {
+      set in_table 1
+    } elseif {[lrange $fields 0 1] eq {END DIST}} {
+      set in_table 0
+    } elseif {$in_table && $section ne "RESOVER"} {
+      if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 1]]
+          || ![string is double -strict [lindex $fields 2]]} {
+        error "write_corner_rules: unexpected table line '$line' in $section"
+      }
+      lassign $fields distance coupling fringe resistance
+      set line [format "%s %.6g %.6g %s" $distance \
+        [expr {$coupling * $factor}] [expr {$fringe * $factor}] $resistance]
+      incr scaled
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  if {$scaled == 0} {
+    error "write_corner_rules: no capacitance table found"
+  }
+  return $scaled
+}
+
+# Wires extracted at each corner's capacitance, as PREFIX_CORNER.spef
+proc extract_corners {prefix rules_folder} {
+  foreach {corner factor} $::CORNER_CAP_SCALE {
+    set rules $rules_folder/rcx_$corner.rules
+    write_corner_rules $rules $factor
+    extract_parasitics -ext_model_file $rules
+    write_spef ${prefix}_$corner.spef
+  }
+}
+
+proc read_corner_parasitics {prefix} {
+  foreach {corner factor} $::CORNER_CAP_SCALE {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}

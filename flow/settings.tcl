@@ -172,6 +172,9 @@ set PORT_BUFFER  sg13g2_buf_4
 # capacitance, so the repairs keep each load 15% under its limit
 set CAP_MARGIN   15
 
+# Capacitance of the extracted wires at each corner, as sign-off takes it
+set CORNER_CAP_SCALE {slow 1.12 fast 0.88}
+
 # ======================================================================
 # Routing
 # ======================================================================
