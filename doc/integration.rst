@@ -371,8 +371,8 @@ layout.
                                         included, without fill and decap cells
    Supplies     ``nsb_pg.v``            The same netlist with every cell and its supply
                                         connections
-   SPEF         ``nsb.spef``            Parasitics of the routed block, for flat timing of
-                                        the chip at both corners
+   SPEF         ``nsb_slow.spef``,      Parasitics of the routed block at the slow and fast
+                ``nsb_fast.spef``       corners, for flat timing of the chip
    SDC          ``nsb_func.sdc``,       Constraints of the four modes, ``func``, ``bist``,
                 ``nsb_bist.sdc``,       ``shift`` and ``capture``
                 ``nsb_shift.sdc``,
@@ -399,8 +399,10 @@ on the inputs.
    fast     1.32 V, -40 C            1.32 V, -55 C
    ======== ======================== ========================
 
-The kit's extraction rules hold one process model, so one SPEF file
-serves both corners. The SDC files are written flat from the routed
+The kit's extraction rules hold one process model. The slow SPEF takes
+1.12 times its capacitance and the fast SPEF 0.88 times, with the
+resistance unchanged, which are the corners at which the block was signed
+off and at which its layout flow repairs after routing. The SDC files are written flat from the routed
 layout, and their port delays name as reference pin the register clock pin
 nearest the mean clock arrival at both corners (section 5).
 

@@ -208,15 +208,18 @@ HANDOFF_CORNERS := slow fast
 # Each view as KIND:FILE, in the order of the view list
 HANDOFF_VIEWS := DEF:nsb.def Database:nsb.odb GDS:nsb.gds LEF:nsb.lef \
                  $(foreach corner,$(HANDOFF_CORNERS),Liberty:nsb_$(corner).lib) \
-                 Netlist:nsb.v Netlist:nsb_pg.v SPEF:nsb.spef \
+                 Netlist:nsb.v Netlist:nsb_pg.v $(foreach corner,$(HANDOFF_CORNERS),SPEF:nsb_$(corner).spef) \
                  $(foreach mode,$(HANDOFF_MODES),SDC:nsb_$(mode).sdc) \
                  Pins:nsb_pins_west.csv Pins:nsb_pins_east.csv Pins:nsb_pins_north.csv \
                  Scan:nsb_scan_chains.txt
 HANDOFF_FILES := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(lastword $(subst :, ,$(view))))
 
 # Views written from the routed layout in one session
-HANDOFF_LAYOUT := $(addprefix $(HANDOFF_DIR)/,nsb.lef nsb.v nsb_pg.v nsb.spef \
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF_DIR)/,nsb.lef nsb.v nsb_pg.v nsb_slow.spef nsb_fast.spef \
                   nsb_pins_west.csv nsb_pins_east.csv nsb_pins_north.csv)
+
+# Parasitics of each corner
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/nsb_$(corner).spef)
 
 # Mode func without the neighbours' driving cell, for the timing models
 HANDOFF_TIMING_SDC := $(HANDOFF_DIR)/timing/func.sdc $(HANDOFF_DIR)/timing/nsb.sdc
@@ -233,16 +236,16 @@ STAMP_handoff       = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_COMMON) flow/handoff.tc
 STAMP_WORDS_handoff = $(PNR_VERSION)
 build/stamps/handoff.sha: $(LAYOUT_DIR)/6_final.odb
 
-STAMP_handoff_sdc       = $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/nsb.spef $(LAYOUT_COMMON) \
+STAMP_handoff_sdc       = $(LAYOUT_DIR)/6_final.odb $(HANDOFF_SPEF) $(LAYOUT_COMMON) \
                           flow/handoff_sdc.tcl constraints/nsb.sdc \
                           $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
 STAMP_WORDS_handoff_sdc = $(PNR_VERSION)
-build/stamps/handoff_sdc.sha: $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/nsb.spef
+build/stamps/handoff_sdc.sha: $(LAYOUT_DIR)/6_final.odb $(HANDOFF_SPEF)
 
-STAMP_handoff_lib       = $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/nsb.spef flow/settings.tcl \
+STAMP_handoff_lib       = $(LAYOUT_DIR)/6_final.odb $(HANDOFF_SPEF) flow/settings.tcl \
                           flow/handoff_lib.tcl $(HANDOFF_TIMING_SDC)
 STAMP_WORDS_handoff_lib = $(PNR_VERSION)
-build/stamps/handoff_lib.sha: $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/nsb.spef $(HANDOFF_TIMING_SDC)
+build/stamps/handoff_lib.sha: $(LAYOUT_DIR)/6_final.odb $(HANDOFF_SPEF) $(HANDOFF_TIMING_SDC)
 
 $(HANDOFF_LAYOUT) &: $(call stamp,handoff)
 	$(call handoff_stage,handoff,flow/handoff.tcl)

@@ -92,7 +92,5 @@ write_pin_order $out/nsb_pins_north.csv \
 # ======================================================================
 
 # Extraction drops the router's patches from the loaded design, so it
-# comes after every view that is written from the layout. The kit's rules
-# hold one process model, so this one file serves both corners.
-extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-write_spef $out/nsb.spef
+# comes after every view that is written from the layout
+extract_corners $out/nsb $out/logs

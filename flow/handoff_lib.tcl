@@ -16,7 +16,7 @@ foreach lib $libraries {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(HANDOFF_DIR)/nsb.spef
+read_spef $::env(HANDOFF_DIR)/nsb_$corner.spef
 
 # The constraints come without the neighbours' driving cell, which would
 # be counted into every arc of the model, the clock's included

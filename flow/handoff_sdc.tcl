@@ -7,9 +7,7 @@ source flow/procs.tcl
 
 read_corner_libraries
 read_db $::env(RESULTS_DIR)/6_final.odb
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(HANDOFF_DIR)/nsb.spef
-}
+read_corner_parasitics $::env(HANDOFF_DIR)/nsb
 
 # The port budgets take as reference the register closest to the mean
 # clock arrival at both corners, so the parasitics are read first

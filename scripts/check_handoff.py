@@ -19,7 +19,8 @@ DESIGN = "nsb"
 REQUIRED = {
     "nsb.def": "DEF", "nsb.odb": "Database", "nsb.gds": "GDS", "nsb.lef": "LEF",
     "nsb_slow.lib": "Liberty", "nsb_fast.lib": "Liberty",
-    "nsb.v": "Netlist", "nsb_pg.v": "Netlist", "nsb.spef": "SPEF",
+    "nsb.v": "Netlist", "nsb_pg.v": "Netlist",
+    "nsb_slow.spef": "SPEF", "nsb_fast.spef": "SPEF",
     "nsb_func.sdc": "SDC", "nsb_bist.sdc": "SDC", "nsb_shift.sdc": "SDC",
     "nsb_capture.sdc": "SDC",
     "nsb_pins_west.csv": "Pins", "nsb_pins_east.csv": "Pins",
