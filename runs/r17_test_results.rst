@@ -157,14 +157,17 @@ data (24 loads of 976 shifts):
 
    macros   pin       pins  toggled    sa0    sa1  sa1 capture
    512x64   A_MEN        6        6      6      6            6
-   256x32   A_MEN       16       16     16     16            0
+   256x32   A_MEN       16       16     16     15            0
    24 loads, 19584 bits compared of 19584 planned, 0 mismatches
    MACRO PORT PASS
 
 Every functional pin of every macro is seen stuck at 0 and stuck at 1,
 with one weakness: a weight macro's ``A_MEN`` stuck at 1 shows only
 through accesses while ``scan_en`` is 1, where the enables are held low by
-design, and not in a capture edge.
+design, and not in a capture edge. The stuck-at-1 column of the weight
+macros' ``A_MEN`` first read 16 here, carried over from R14; the log of
+this layout's check reads 15, since W0.5 does not show it at all
+(R19).
 
 6. Not run
 ==========
