@@ -119,7 +119,7 @@ Each clock has its own tree inside the block, from its north pin to every
 register. The macros' clock pins sit on early branches of the ``clk`` tree
 (specification, section 10). The insertion delays below, in ns, are
 the late arrivals from the pin, without OCV derates, on the routed layout
-with the parasitics of sign-off run R17 (``make excerpts``). Skew is the
+with the parasitics of sign-off run R19 (``make excerpts``). Skew is the
 spread of the arrivals over all registers of the clock.
 
 .. table:: Clock insertion delay
@@ -128,10 +128,10 @@ spread of the arrivals over all registers of the clock.
    Clock   Corner  Registers, mean (min to max) Register     Macros, mean Macro offset
                                                 skew
    ======= ======= ============================ ============ ============ ============
-   ``clk`` slow    2.954 (2.749 to 3.186)       0.437        1.889        1.065
-   ``clk`` fast    1.315 (1.206 to 1.466)       0.259        0.794        0.521
-   ``tck`` slow    0.889 (0.878 to 0.912)       0.034
-   ``tck`` fast    0.401 (0.393 to 0.438)       0.045
+   ``clk`` slow    2.954 (2.749 to 3.192)       0.443        1.889        1.065
+   ``clk`` fast    1.315 (1.206 to 1.466)       0.259        0.793        0.521
+   ``tck`` slow    0.891 (0.880 to 0.915)       0.036
+   ``tck`` fast    0.402 (0.394 to 0.439)       0.046
    ======= ======= ============================ ============ ============ ============
 
 The port budgets of section 5 count from the mean arrival at the block's
@@ -141,8 +141,8 @@ than the channelizer's and the synthesis bank's register clocks by the mean
 register insertion delay above, at both corners, or the chip's timing must
 be closed with the Liberty views or the SPEF, which include it. The same
 holds for ``tck`` against the chip's TAP. At the port registers the skew
-is smaller than over all registers: 0.101 ns at slow and 0.066 ns at fast
-on ``clk``, and 0.023 and 0.034 ns on ``tck`` (sign-off run R17, ``clocks``
+is smaller than over all registers: 0.102 ns at slow and 0.066 ns at fast
+on ``clk``, and 0.025 and 0.035 ns on ``tck`` (sign-off run R19, ``clocks``
 check).
 
 4. Supply
@@ -169,7 +169,7 @@ The block holds its static drop, from the taps inward, to 2% of the supply
 at 1.25 times its heavier load (specification, section 11). The chip's
 drop up to the taps adds to it and belongs to the chip's budget. The
 drops below are the project's own analysis of both loads (``make
-ir-both``) on the routed netlist of R17, with the six tap pins of
+ir-both``) on the routed netlist of R19, with the six tap pins of
 each rail as the only sources.
 
 .. table:: Static drop at 1.25 times each load
@@ -195,8 +195,8 @@ edge.
    Rail   Edge   Centre x (um) At the load At 1.25 times the load
    ====== ====== ============= =========== ======================
    VDD    south  478.7          27.55 mA    34.44 mA
-   VDD    north  478.7          28.31 mA    35.38 mA
-   VDD    south  1,481.8        40.22 mA    50.27 mA
+   VDD    north  478.7          28.31 mA    35.39 mA
+   VDD    south  1,481.8        40.21 mA    50.27 mA
    VDD    north  1,481.8        42.96 mA    53.70 mA
    VDD    south  2,484.9        39.18 mA    48.97 mA
    VDD    north  2,484.9        38.20 mA    47.75 mA
@@ -304,7 +304,7 @@ A run is started and read through the TAP as follows.
 2. Write 1 to BIST_CTRL. The run counts from that Update-DR.
 3. Poll BIST_STATUS until done (bit 2) is 1. The run takes at most
    10,000 ``clk`` cycles, and done was read 9,308 cycles after the
-   request on the routed netlist of R17 (``make checks``).
+   request on the routed netlist of R19 (``make checks``).
 4. Read BIST_STATUS (26 bits) and BIST_FAIL (15 bits).
 5. Write 0 to BIST_CTRL before the next run, which starts only on a rising
    request.
@@ -336,7 +336,7 @@ and BIST_FAIL 0x625A (valid, macro 17, address 90).
 
 The block is delivered without metal fill, and the sign-off command does
 not check density. The kit's density deck on the delivered GDS of the
-released layout (run R17, section 6) finds no layer over a maximum.
+released layout (run R19, section 6) finds no layer over a maximum.
 Metal1 to Metal4, Activ and TopMetal2 are below their global minimum, and
 Metal2, Metal3 and Metal4 are also below 25% in 800 um windows inside the
 block, down to 6.3% on Metal4. The chip's

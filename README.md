@@ -21,37 +21,37 @@ along the east edge.
 
 ## Release 1.0
 
-Release 1.0 is the layout of commit 2a1834c. `make signoff` from a clean
+Release 1.0 is the layout of commit 15fe5d6. `make signoff` from a clean
 clone of that commit, in a new build folder beside the lock, gave
 `SIGNOFF PASS nsb: 30 passed` with nothing pending, the lock and the
 record checks among the 30, and every project check and bad twin and the
-hand-off check passed (runs/r17_release.rst, runs/r17_signoff_excerpt.txt).
+hand-off check passed (runs/r19_release.rst, runs/r19_signoff_excerpt.txt).
 signoff/pending is empty.
 
-The figures below come from that layout: the sign-off checks that give
-the record (R17), the release run (R17), the project's checks on its
-routed netlist (R17, runs/r17_test_results.rst), and the testbench on the
-RTL of commit 57ef775.
+The figures below come from that layout: the release run (R19), the
+project's checks on its routed netlist in the same run
+(runs/r19_test_results.rst), and the testbench on the RTL of commit
+57ef775.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup | 130 MHz at slow, 230 ps uncertainty, 5% OCV, four modes | +0.540 ns, worst of every mode and corner (an SRAM enable) | R17 | met |
-| Hold | slow and fast, 50 ps uncertainty | +0.108 ns at fast, a TAP synchronizer | R17 | met |
-| Latency | fixed, at most 8 cycles | 8 on every beat, RTL and routed netlist | R17 | met |
+| Setup | 130 MHz at slow, 230 ps uncertainty, 5% OCV, four modes | +0.535 ns, worst of every mode and corner (an SRAM enable) | R19 | met |
+| Hold | slow and fast, 50 ps uncertainty | +0.108 ns at fast, a TAP synchronizer | R19 | met |
+| Latency | fixed, at most 8 cycles | 8 on every beat, RTL and routed netlist | R19 | met |
 | Refresh | refresh x lanes at most 47,250 | 20,225 x 2 = 40,450; exactly 20,183 from idle with three nulls | R10 | met |
-| BIST | at most 10,000 clk cycles through the TAP | 9,276 (bench), 9,308 on the routed netlist | R17 | met |
-| Size | about 105,000 placed cells | 118,950 after routing without fill, 2 lanes | R17 | recorded |
-| Outline | 1.6:1, 62% start, under 7 mm2 | 3,009.6 x 1,882.4 um, 5.665 mm2 | R17 | met |
-| Scan | 16 chains within 1%, lockup latches, shift on the routed netlist | 975 and 976, 31 latches, shift passes | R17 | met |
-| IR drop | 2% at 1.25 times the heavier load; sign-off 1.09% at the workload | 8.66 mV of 24 mV (BIST, 260 mW, VDD); sign-off ir 0.254% of 1.09% (VDD) | R17 | met |
-| Reset | no control output unknown after reset | none in 400 cycles (routed netlist) | R17 | met |
-| Macro ports | production test beyond BIST | every functional pin, both stuck-at values, one exception | R17 | met in part |
-| DRC, LVS | no marker, clean LVS | no marker from the deck's 590 rules; LVS clean | R17 | met |
-| Sign-off | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 checks; nothing pending | R17 | met |
+| BIST | at most 10,000 clk cycles through the TAP | 9,276 (bench), 9,308 on the routed netlist | R19 | met |
+| Size | about 105,000 placed cells | 119,061 after routing without fill, 2 lanes | R19 | recorded |
+| Outline | 1.6:1, 62% start, under 7 mm2 | 3,009.6 x 1,882.4 um, 5.665 mm2 | R19 | met |
+| Scan | 16 chains within 1%, lockup latches, shift on the routed netlist | 975 and 976, 31 latches, shift passes | R19 | met |
+| IR drop | 2% at 1.25 times the heavier load; sign-off 1.09% at the workload | 8.66 mV of 24 mV (BIST, 260 mW, VDD); sign-off ir 0.254% of 1.09% (VDD) | R19 | met |
+| Reset | no control output unknown after reset | none in 400 cycles (routed netlist) | R19 | met |
+| Macro ports | production test beyond BIST | every functional pin, both stuck-at values, but weight A_MEN stuck at 1 | R19 | met in part |
+| DRC, LVS | no marker, clean LVS | no marker from the deck's 590 rules, nor from 862 with the extra rules; LVS clean | R19 | met |
+| Sign-off | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 checks; nothing pending | R19 | met |
 
 ## Closed and open
 
-Closed: the sign-off of release 1.0 (R17), the specification, the review
+Closed: the sign-off of release 1.0 (R19), the specification, the review
 table, the reference model, the RTL at two lanes, frozen at commit 57ef775
 (doc/plan.rst, section 13), the testbench (nine runs, mutants 30 of 30 and
 control 20 of 20 with no survivor, R10), the constraints of the four
@@ -68,29 +68,22 @@ across a hierarchy arises, and the IR limit is not shared with a lower
 level.
 
 Open, or met with a reservation:
-- The flow times both corners on its nominal extraction, and sign-off's
-  slow corner has 1.12 times that capacitance. Setup through long,
-  heavily loaded nets therefore reads better in the flow: one
-  intermediate layout read +0.509 ns in the flow and +0.172 ns at
-  sign-off (R17, section 1). An ECO round on sign-off's own parasitics
-  would close that gap; it is not written.
 - Global routing ends with 2,382 gcell edges over the derated capacity,
   43 of them short of tracks; detailed routing is clean, and each of the
   25 hottest edges keeps at least 2 free tracks on its two layers, though
-  one layer alone can be full (R17, doc/congestion.png).
+  one layer alone can be full (R17 and R19, doc/congestion.png).
 - The macro port test can't show a weight macro's A_MEN stuck at 1 in a
-  capture edge, and no ATPG patterns for the logic are delivered.
+  capture edge, only through accesses in shift, and for weight macro W0.5
+  not at all (R19). No ATPG patterns for the logic are delivered.
 - Sign-off does not check metal density: the kit's deck finds Metal1 to
   Metal4, Activ and TopMetal2 below their minimum, so the chip's fill must
-  cover the block (R17, section 5, doc/integration.rst, section 7).
+  cover the block (R19, section 6, doc/integration.rst, section 7).
 - Random two-state starts of the simulator in which the synchronized reset
   is low from time zero, and two random Verilator starts that break the
   macro model's enable rule before reset, fail the bench; both are
   properties of the simulation, not of the hardware (R10).
 - The grid script's comment on overlapping via arrays is exact for
   TopVia1 only (R11).
-- The kit's extra DRC rules, which the release bars leave out at this
-  size, were not run to the end on the final layout.
 
 ## Use
 
@@ -105,8 +98,8 @@ routes, runs the ECO stage and writes the GDS, holds the routed database
 to the routing gate (no unrouted net, unconnected supply, router DRC
 violation or negative slack that signoff/pending doesn't list) and proves
 the routed netlist equal to the RTL with scan held off. From a clean clone
-with an empty home folder it took 19 minutes at commit 2a1834c, with all
-14 steps passing.
+with an empty home folder it took 16 minutes at commit 15fe5d6, beside
+a release run, with all 14 steps passing (R19).
 
 `make signoff` rebuilds the layout from the committed files and runs the
 sign-off command at the release bars (`signoff run signoff/nsb.toml
@@ -116,8 +109,8 @@ checks`: chain check, scan shift, BIST through the TAP, reset-x, IR of
 both loads, latency, macro port test), their bad twins (`make
 checks-bad`, each of which must fail), and the hand-off views with their
 check (`make handoff handoff-check handoff-check-bad`). Each step runs
-even when one before it fails. From a clean clone it took 76 minutes
-(R17). When everything passes, its last lines are
+even when one before it fails. From a clean clone it took 47 minutes
+(R19). When everything passes, its last lines are
 
     handoff-check-bad: the check failed the bad views, as it must
     make signoff: PASS
