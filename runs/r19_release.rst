@@ -35,9 +35,9 @@ the record run of R18 on the same layout. signoff/pending is empty.
 
 The routed layout of the clean clone had the same DEF, byte for byte, as
 the layouts built from the same files in the CI clone and in the working
-checkout of R18. The database before the ECO stage is the same as that of
-R17, so global routing, the congestion picture and the route margin of
-R17 stand (2,382 gcell edges over the derated capacity, 43 short of
+checkout of R18. The database before the ECO stage is the same file as
+in R18, which rebuilt the layout of R17, so global routing, the congestion
+picture and the route margin of R17 stand (2,382 gcell edges over the derated capacity, 43 short of
 tracks, at least 2 free tracks at each of the 25 hottest edges, ``make
 congestion`` on this layout). The layouts of R17 and R19 compare as
 follows.
