@@ -169,9 +169,8 @@ design, and not in a capture edge. For weight macro W0.5 (bank 0,
 element 5) it does not show at all, since no access that the stuck enable
 causes during these 24 loads changes a compared bit. The pattern
 generator run alone with 32 loads in place of 24 on the same netlist did
-not find it either, so more random loads would not close it; a pattern
-aimed at that macro's shift-time writes would be needed, and none is
-written. R17's record gave 16
+not find it either. Its cause was not traced further, and no pattern
+aimed at it is written. R17's record gave 16
 of 16 in that column, a figure carried over from R14 rather than read from
 its own log. The R18 run of the R17 layout reads 15 there too.
 
