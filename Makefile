@@ -50,6 +50,7 @@ include tools/tools.mk
 -include tb/sim.mk
 -include scripts/checks.mk
 include tools/equiv.mk
+-include tools/bench_two_state.mk
 
 .PHONY: synth floorplan place bench signoff-ci early check-floorplan ci signoff signoff-record clean
 

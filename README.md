@@ -26,7 +26,8 @@ clone of that commit, in a new build folder beside the lock, gave
 `SIGNOFF PASS nsb: 30 passed` with nothing pending, the lock and the
 record checks among the 30, and every project check and bad twin and the
 hand-off check passed (runs/r19_release.rst, runs/r19_signoff_excerpt.txt).
-signoff/pending is empty.
+signoff/pending holds no sign-off item, only the project's own row for
+the bench miss listed under open items.
 
 The figures below come from that layout: the release run (R19), the
 project's checks on its routed netlist in the same run
@@ -78,10 +79,11 @@ Open, or met with a reservation:
 - Sign-off does not check metal density: the kit's deck finds Metal1 to
   Metal4, Activ and TopMetal2 below their minimum, so the chip's fill must
   cover the block (R19, section 6, doc/integration.rst, section 7).
-- Random two-state starts of the simulator in which the synchronized reset
-  is low from time zero, and two random Verilator starts that break the
-  macro model's enable rule before reset, fail the bench; both are
-  properties of the simulation, not of the hardware (R10).
+- The workload run fails from the second simulator's random two-state
+  start 3, in which the synchronized reset is low from time zero and its
+  registers see no falling edge (`make bench-two-state`, R10 and R20). It
+  stands in signoff/pending as the project's own row. The two Verilator
+  starts that R10 saw fail now pass (R20).
 - The grid script's comment on overlapping via arrays is exact for
   TopVia1 only (R11).
 
