@@ -11,7 +11,7 @@ R10 listed three random start states in which bench runs failed before or
 at reset: Verilator starts 124 and 558 (``+verilator+rand+reset+2
 +verilator+seed+31N`` with ``+seed=N``, N = 4 and 18), and random
 two-state start 3 of the core in the second simulator. They were run
-again on the RTL of commit 6d10c17, which is the frozen RTL of 57ef775
+again on the RTL of commit c3f1fd3, which is the frozen RTL of 57ef775
 with the bench of R10.
 
 1. Verilator starts
