@@ -214,12 +214,12 @@ HANDOFF_VIEWS := DEF:nsb.def Database:nsb.odb GDS:nsb.gds LEF:nsb.lef \
                  Scan:nsb_scan_chains.txt
 HANDOFF_FILES := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(lastword $(subst :, ,$(view))))
 
-# Views written from the routed layout in one session
-HANDOFF_LAYOUT := $(addprefix $(HANDOFF_DIR)/,nsb.lef nsb.v nsb_pg.v nsb_slow.spef nsb_fast.spef \
-                  nsb_pins_west.csv nsb_pins_east.csv nsb_pins_north.csv)
-
 # Parasitics of each corner
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/nsb_$(corner).spef)
+
+# Views written from the routed layout in one session
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF_DIR)/,nsb.lef nsb.v nsb_pg.v \
+                  nsb_pins_west.csv nsb_pins_east.csv nsb_pins_north.csv) $(HANDOFF_SPEF)
 
 # Mode func without the neighbours' driving cell, for the timing models
 HANDOFF_TIMING_SDC := $(HANDOFF_DIR)/timing/func.sdc $(HANDOFF_DIR)/timing/nsb.sdc

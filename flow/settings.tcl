@@ -169,7 +169,9 @@ set SETUP_MARGIN 0.0
 set PORT_BUFFER  sg13g2_buf_4
 
 # Sign-off's slow corner takes 1.12 times the extraction rules' nominal
-# capacitance, so the repairs keep each load 15% under its limit
+# capacitance. The repairs before extraction see only estimated wires, so
+# they keep each load 15% under its limit; the ECO stage keeps the same
+# margin on its own extraction of each corner.
 set CAP_MARGIN   15
 
 # Capacitance of the extracted wires at each corner, as sign-off takes it
