@@ -17,3 +17,4 @@ r17,2a1834c,signoff,0.540,0.0,0.108,2382,0,5665391,118950,release 1.0: SIGNOFF P
 r18,97d84af,signoff,0.540,0.0,0.108,2382,0,5665391,118950,repeat release run on a new machine from a clean clone: SIGNOFF PASS and all project checks; 48 min; flow setup read up to 0.53 ns above sign-off on nominal extraction
 r19,15fe5d6,signoff,0.535,0.0,0.108,2382,0,5665391,119061,release 1.0: SIGNOFF PASS with nothing pending from a clean clone beside the lock; ECO and hand-off extracted at each corner's capacitance; project checks and bad twins pass; extra DRC rules 0 markers; 47 min
 r20,c3f1fd3,bench,,,,,,,,bench from the random starts of R10: Verilator starts 124 and 558 now pass; two-state start 3 of the second simulator still fails (make bench-two-state) and stands in signoff/pending
+r21,5e2dcb6,signoff,0.535,0.0,0.108,2382,0,5665391,119061,repeat release run with the project pending row: SIGNOFF PASS and all project checks; routed DEF equal to R19; CI 12 min; 48 min

@@ -27,7 +27,9 @@ clone of that commit, in a new build folder beside the lock, gave
 record checks among the 30, and every project check and bad twin and the
 hand-off check passed (runs/r19_release.rst, runs/r19_signoff_excerpt.txt).
 signoff/pending holds no sign-off item, only the project's own row for
-the bench miss listed under open items.
+the bench miss listed under open items. The same run from a clean clone of
+5e2dcb6, with that row, passed again and built the same routed DEF
+(runs/r21_repeat_release.rst).
 
 The figures below come from that layout: the release run (R19), the
 project's checks on its routed netlist in the same run
@@ -100,8 +102,8 @@ routes, runs the ECO stage and writes the GDS, holds the routed database
 to the routing gate (no unrouted net, unconnected supply, router DRC
 violation or negative slack that signoff/pending doesn't list) and proves
 the routed netlist equal to the RTL with scan held off. From a clean clone
-with an empty home folder it took 16 minutes at commit 15fe5d6, beside
-a release run, with all 14 steps passing (R19).
+with an empty home folder it took 12 minutes at commit 5e2dcb6, beside
+a release run, with all 14 steps passing (R21).
 
 `make signoff` rebuilds the layout from the committed files and runs the
 sign-off command at the release bars (`signoff run signoff/nsb.toml
