@@ -121,10 +121,11 @@ module mbist
   // ====================================================================
 
   logic sequencer_clk;
+  logic sequencer_enable;
 
   clock_gate u_clock_gate (
     .clk     (clk),
-    .enable  (start | busy_q),
+    .enable  (sequencer_enable),
     .scan_en (scan_en),
     .gclk    (sequencer_clk)
   );
@@ -160,6 +161,11 @@ module mbist
   logic                    first_of_two;
   logic                    element_end;
   logic                    run_end;
+
+  // The gate stays open until the sequencer is back in idle, so that its
+  // registers also take the reset on a clock edge. Simulation applies the
+  // reset only on its falling edge, which a reset low from time zero lacks.
+  assign sequencer_enable = start | busy_q | (phase_q != PHASE_IDLE);
 
   // Hold lasts four cycles before A_BIST_EN, every other wait two
   assign phase_end = (phase_q == PHASE_HOLD) ? (wait_q == 2'd3) : wait_q[0];
