@@ -344,7 +344,8 @@ The two clocks are asynchronous to each other.
 
 Clock gating is explicit: one ``sg13g2_slgcp_1`` gate, behind the clock gate
 wrapper, for each solver lane and one for the BIST controller, with its test
-enable on ``scan_en``. Synthesis infers no gates.
+enable on ``scan_en``. Synthesis infers no gates. The BIST controller's gate
+is open from the start of a run until its sequencer is back in idle.
 
 7.2 Crossings
 -------------
@@ -796,8 +797,20 @@ lower level.
 
 The RTL is frozen at commit 57ef775, the last commit that changed rtl/.
 From then on an RTL change needs a reason from a report, a review or a
-failing test, and is listed in this section with that reason. No change
-has been made since.
+failing test, and is listed in this section with that reason. One change
+has been made since. It is listed below.
+
+========= ============================================ ==========================================
+Commit    Change                                       Reason
+========= ============================================ ==========================================
+e666d43   The BIST controller's clock gate also stays  The workload run failed from random
+          open while its sequencer is out of idle      two-state starts 3 and 9 of the simulator
+                                                       (run R22). A sequencer found out of idle
+                                                       with busy low got no clock edge, and its
+                                                       reset, low from time zero, no falling
+                                                       edge. From reset the block behaves as
+                                                       before, cycle for cycle.
+========= ============================================ ==========================================
 
 The outline is fixed with the RTL at 3,009.6 by 1,882.44 um (5.665 mm2),
 and the sign-off configuration holds the layout to it.
