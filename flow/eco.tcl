@@ -58,14 +58,14 @@ proc cell_states {} {
 
 # Extraction takes about 0.06 ns of hold from the SRAM data inputs that
 # the tree stage left at the margin, so hold is repaired up to the margin
-# again here, where setup has over 0.5 ns to spare. The repair runs even
-# with no violation counted, because a load under its limit here can be
-# over it at sign-off's slow corner.
+# again here, after setup. The repair runs even with no violation counted,
+# because a load under its limit here can be over it at sign-off's slow
+# corner.
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
 repair_design -cap_margin $CAP_MARGIN
-repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 

@@ -177,6 +177,10 @@ set CAP_MARGIN   15
 # Capacitance of the extracted wires at each corner, as sign-off takes it
 set CORNER_CAP_SCALE {slow 1.12 fast 0.88}
 
+# The ECO stage reads setup within 0.05 ns of sign-off, and repairs it to
+# this margin, so that sign-off keeps one whatever the placement gave
+set ECO_SETUP_MARGIN 0.3
+
 # ======================================================================
 # Routing
 # ======================================================================
