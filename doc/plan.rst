@@ -464,7 +464,8 @@ included, plus the 1.69 mm2 of the 22 macros, at a starting utilization of
 
    A = (A_cells + 1.69 mm2) / 0.62,  W = sqrt(1.6 A),  H = sqrt(A / 1.6)
 
-The floorplan script computes A from the synthesized netlist. For the
+A was computed from the synthesized netlist up to the design freeze, and
+the outline has been fixed since (section 13). For the
 planned 1.9 mm2 of cells, A is 5.79 mm2 and the outline is about 3,050 by
 1,905 um once rounded up to whole rows. The outline must stay under 7 mm2,
 so the cell area may grow to 2.65 mm2. The positions in this section are

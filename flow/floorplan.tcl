@@ -47,14 +47,16 @@ foreach candidate $scan_flops {
 }
 set cell_area [expr {$cell_area + $scan_area}]
 
-set die_area [expr {($cell_area + $macro_area) / $CORE_UTILIZATION}]
-if {$die_area > $MAX_DIE_AREA} {
-  error [format "outline of %.3f mm2 exceeds %.1f mm2" [expr {$die_area / 1e6}] [expr {$MAX_DIE_AREA / 1e6}]]
+# The outline stays as frozen when a later RTL change moves the cell
+# area. The report gives the ratio that results.
+set die_width  $DIE_WIDTH
+set die_height $DIE_HEIGHT
+if {$die_width * $die_height > $MAX_DIE_AREA} {
+  error [format "outline of %.3f mm2 exceeds %.1f mm2" [expr {$die_width * $die_height / 1e6}] \
+    [expr {$MAX_DIE_AREA / 1e6}]]
 }
 
 # Core on whole sites and rows, die around it
-set die_width  [expr {sqrt($die_area * $ASPECT_RATIO)}]
-set die_height [expr {$die_width / $ASPECT_RATIO}]
 set core_width  [expr {round(($die_width - 2 * $CORE_MARGIN_X) / $SITE_WIDTH) * $SITE_WIDTH}]
 set core_height [expr {round(($die_height - 2 * $CORE_MARGIN_Y) / $ROW_HEIGHT) * $ROW_HEIGHT}]
 set die_width  [expr {$core_width + 2 * $CORE_MARGIN_X}]

@@ -38,7 +38,10 @@ set THREADS 8
 # Floorplan
 # ======================================================================
 
-# Outline
+# Outline, fixed with the RTL at freeze at 62% of the cells and macros
+# then synthesized
+set DIE_WIDTH        3009.6
+set DIE_HEIGHT       1882.44
 set CORE_UTILIZATION 0.62
 set ASPECT_RATIO     1.6
 set MAX_DIE_AREA     7.0e6
