@@ -18,3 +18,5 @@ r18,97d84af,signoff,0.540,0.0,0.108,2382,0,5665391,118950,repeat release run on 
 r19,15fe5d6,signoff,0.535,0.0,0.108,2382,0,5665391,119061,release 1.0: SIGNOFF PASS with nothing pending from a clean clone beside the lock; ECO and hand-off extracted at each corner's capacitance; project checks and bad twins pass; extra DRC rules 0 markers; 47 min
 r20,c3f1fd3,bench,,,,,,,,bench from the random starts of R10: Verilator starts 124 and 558 now pass; two-state start 3 of the second simulator still fails (make bench-two-state) and stands in signoff/pending
 r21,5e2dcb6,signoff,0.535,0.0,0.108,2382,0,5665391,119061,repeat release run with the project pending row: SIGNOFF PASS and all project checks; routed DEF equal to R19; CI 12 min; 48 min
+r22,27b05f0,record,0.528,0.0,0.110,2631,0,5668100,120500,every bench run passes from two-state starts 1 to 8 after the BIST gate change (e666d43) and the bench model's first-edge fix; first layout +0.076 ns setup at sign-off so the ECO stage repairs to 0.3 ns; outline grown to 3011 um failed the goals and is fixed from be5e5a6
+r23,c010c77,signoff,0.464,0.0,0.109,3166,0,5665391,119673,release 1.1: SIGNOFF PASS with nothing pending from a clean clone beside the lock; record 20 of 20; project checks and bad twins pass; CI 12 min; 57 min
