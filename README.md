@@ -13,79 +13,84 @@ macros, scan, memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.0 (made by `make picture
+The picture is the routed layout of release 1.1 (made by `make picture
 LAYOUT_PICTURE=build/nsb/6_final.png`):
 basis macros along the north and south edges, the weight array in the
 middle with a gap between neighbouring macros, the application strip
 along the east edge.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of commit 15fe5d6. `make signoff` from a clean
+Release 1.1 is the layout of commit c010c77. `make signoff` from a clean
 clone of that commit, in a new build folder beside the lock, gave
 `SIGNOFF PASS nsb: 30 passed` with nothing pending, the lock and the
 record checks among the 30, and every project check and bad twin and the
-hand-off check passed (runs/r19_release.rst, runs/r19_signoff_excerpt.txt).
-signoff/pending holds no sign-off item, only the project's own row for
-the bench miss listed under open items. The same run from a clean clone of
-5e2dcb6, with that row, passed again and built the same routed DEF
-(runs/r21_repeat_release.rst).
+hand-off check passed (runs/r23_release.rst, runs/r23_signoff_excerpt.txt).
+signoff/pending is empty.
 
-The figures below come from that layout: the release run (R19), the
+Release 1.1 differs from release 1.0 (commit 15fe5d6, R19) by one RTL
+change: the BIST controller's clock gate also stays open while its
+sequencer is out of idle, after the workload run failed from random
+two-state starts of the simulator (R22, doc/plan.rst, section 13). The
+layout was built again with the outline fixed at freeze and the ECO stage
+repairing setup to 0.3 ns.
+
+The figures below come from that layout: the release run (R23), the
 project's checks on its routed netlist in the same run
-(runs/r19_test_results.rst), and the testbench on the RTL of commit
-57ef775.
+(runs/r23_test_results.rst), and the testbench on the RTL of commit
+e666d43.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup | 130 MHz at slow, 230 ps uncertainty, 5% OCV, four modes | +0.535 ns, worst of every mode and corner (an SRAM enable) | R19 | met |
-| Hold | slow and fast, 50 ps uncertainty | +0.108 ns at fast, a TAP synchronizer | R19 | met |
-| Latency | fixed, at most 8 cycles | 8 on every beat, RTL and routed netlist | R19 | met |
-| Refresh | refresh x lanes at most 47,250 | 20,225 x 2 = 40,450; exactly 20,183 from idle with three nulls | R10 | met |
-| BIST | at most 10,000 clk cycles through the TAP | 9,276 (bench), 9,308 on the routed netlist | R19 | met |
-| Size | about 105,000 placed cells | 119,061 after routing without fill, 2 lanes | R19 | recorded |
-| Outline | 1.6:1, 62% start, under 7 mm2 | 3,009.6 x 1,882.4 um, 5.665 mm2 | R19 | met |
-| Scan | 16 chains within 1%, lockup latches, shift on the routed netlist | 975 and 976, 31 latches, shift passes | R19 | met |
-| IR drop | 2% at 1.25 times the heavier load; sign-off 1.09% at the workload | 8.66 mV of 24 mV (BIST, 260 mW, VDD); sign-off ir 0.254% of 1.09% (VDD) | R19 | met |
-| Reset | no control output unknown after reset | none in 400 cycles (routed netlist) | R19 | met |
-| Macro ports | production test beyond BIST | every functional pin, both stuck-at values, but weight A_MEN stuck at 1 | R19 | met in part |
-| DRC, LVS | no marker, clean LVS | no marker from the deck's 590 rules, nor from 862 with the extra rules; LVS clean | R19 | met |
-| Sign-off | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 checks; nothing pending | R19 | met |
+| Setup | 130 MHz at slow, 230 ps uncertainty, 5% OCV, four modes | +0.464 ns, worst of every mode and corner (an SRAM enable) | R23 | met |
+| Hold | slow and fast, 50 ps uncertainty | +0.109 ns at fast, a TAP synchronizer | R23 | met |
+| Latency | fixed, at most 8 cycles | 8 on every beat, RTL and routed netlist | R23 | met |
+| Refresh | refresh x lanes at most 47,250 | 20,225 x 2 = 40,450; exactly 20,183 from idle with three nulls | R10, R23 | met |
+| BIST | at most 10,000 clk cycles through the TAP | 9,276 (bench), 9,308 on the routed netlist | R23 | met |
+| Size | about 105,000 placed cells | 119,673 after routing without fill, 2 lanes | R23 | recorded |
+| Outline | 1.6:1, 62% start, under 7 mm2 | 3,009.6 x 1,882.4 um, 5.665 mm2, cells and macros 62.0% of it | R23 | met |
+| Scan | 16 chains within 1%, lockup latches, shift on the routed netlist | 975 and 976, 31 latches, shift passes | R23 | met |
+| IR drop | 2% at 1.25 times the heavier load; sign-off 1.09% at the workload | 7.37 mV of 24 mV (BIST, 261 mW, VSS); sign-off ir 0.278% of 1.09% (VSS) | R23 | met |
+| Reset | no control output unknown after reset | none in 400 cycles (routed netlist); every bench run passes from two-state random starts 1 to 8 | R23, R22 | met |
+| Macro ports | production test beyond BIST | every functional pin, both stuck-at values, but weight A_MEN stuck at 1 | R23 | met in part |
+| DRC, LVS | no marker, clean LVS | no marker from the deck's 590 rules, nor from 862 with the extra rules; LVS clean | R23 | met |
+| Sign-off | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 checks; nothing pending | R23 | met |
 
 ## Closed and open
 
-Closed: the sign-off of release 1.0 (R19), the specification, the review
+Closed: the sign-off of release 1.1 (R23), the specification, the review
 table, the reference model, the RTL at two lanes, frozen at commit 57ef775
-(doc/plan.rst, section 13), the testbench (nine runs, mutants 30 of 30 and
-control 20 of 20 with no survivor, R10), the constraints of the four
-modes, the flow from synthesis to GDS with timing met in every mode and
-corner and no router violation, the locked limits of the latest lock (IR
-1.09% at the streaming power, outline area), the hand-off views with their
-read-back check, the integration notes, and the project's checks on the
-routed netlist: chain check, scan shift, BIST through the TAP, reset-x, IR
-of both loads, floorplan, latency and the macro port test, each with a bad
-twin that fails.
+with the one change since listed in doc/plan.rst, section 13, the
+testbench (nine runs, mutants 30 of 30 and control 20 of 20 with no
+survivor, R22; every run passes from two-state random starts 1 to 8 of
+the second simulator, `make bench-two-state`, R22), the constraints of the
+four modes, the flow from synthesis to GDS with timing met in every mode
+and corner and no router violation, the locked limits of the latest lock
+(IR 1.09% at the streaming power, outline area), the hand-off views with
+their read-back check, the integration notes, and the project's checks on
+the routed netlist: chain check, scan shift, BIST through the TAP,
+reset-x, IR of both loads, floorplan, latency and the macro port test,
+each with a bad twin that fails.
 
 The block is one flat level with no hardened partition, so no timing
 across a hierarchy arises, and the IR limit is not shared with a lower
 level.
 
 Open, or met with a reservation:
-- Global routing ends with 2,382 gcell edges over the derated capacity,
-  43 of them short of tracks; detailed routing is clean, and each of the
-  25 hottest edges keeps at least 2 free tracks on its two layers, though
-  one layer alone can be full (R17 and R19, doc/congestion.png).
+- Global routing ends with 3,166 gcell edges over the derated capacity,
+  85 of them short of tracks, most at the south-west corner of the weight
+  array; detailed routing is clean, and each of the 25 hottest edges keeps
+  at least 1 free track on its two layers, though one layer alone can be
+  full (R23, doc/congestion.png). Release 1.0 had 2,382 and 43.
 - The macro port test can't show a weight macro's A_MEN stuck at 1 in a
-  capture edge, only through accesses in shift, and for weight macro W0.5
-  not at all (R19). No ATPG patterns for the logic are delivered.
+  capture edge, only through accesses in shift, and for weight macro W0.4
+  not at all (R23). No ATPG patterns for the logic are delivered.
 - Sign-off does not check metal density: the kit's deck finds Metal1 to
   Metal4, Activ and TopMetal2 below their minimum, so the chip's fill must
-  cover the block (R19, section 6, doc/integration.rst, section 7).
-- The workload run fails from the second simulator's random two-state
-  start 3, in which the synchronized reset is low from time zero and its
-  registers see no falling edge (`make bench-two-state`, R10 and R20). It
-  stands in signoff/pending as the project's own row. The two Verilator
-  starts that R10 saw fail now pass (R20).
+  cover the block (R23, section 6, doc/integration.rst, section 7).
+- The solver lanes' gated registers were not shown, by a run aimed at
+  it, to be free of effects of their power-up state; the two-state starts
+  of R22 found none.
 - The grid script's comment on overlapping via arrays is exact for
   TopVia1 only (R11).
 
@@ -102,8 +107,8 @@ routes, runs the ECO stage and writes the GDS, holds the routed database
 to the routing gate (no unrouted net, unconnected supply, router DRC
 violation or negative slack that signoff/pending doesn't list) and proves
 the routed netlist equal to the RTL with scan held off. From a clean clone
-with an empty home folder it took 12 minutes at commit 5e2dcb6, beside
-a release run, with all 14 steps passing (R21).
+with an empty home folder it took 12 minutes at commit c010c77, beside
+a release run, with all 14 steps passing (R23).
 
 `make signoff` rebuilds the layout from the committed files and runs the
 sign-off command at the release bars (`signoff run signoff/nsb.toml
@@ -113,8 +118,8 @@ checks`: chain check, scan shift, BIST through the TAP, reset-x, IR of
 both loads, latency, macro port test), their bad twins (`make
 checks-bad`, each of which must fail), and the hand-off views with their
 check (`make handoff handoff-check handoff-check-bad`). Each step runs
-even when one before it fails. From a clean clone it took 47 minutes
-(R19). When everything passes, its last lines are
+even when one before it fails. From a clean clone it took 57 minutes
+(R23). When everything passes, its last lines are
 
     handoff-check-bad: the check failed the bad views, as it must
     make signoff: PASS
