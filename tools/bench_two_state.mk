@@ -2,11 +2,11 @@
 # bench_two_state.mk    RTL bench from Poppy's random two-state starts
 # ----------------------------------------------------------------------
 
-# The workload run from random two-state starts 1 to 8 of the design, four
+# The workload run from random two-state starts 1 to 32 of the design, four
 # at a time. Start 3 is the one that R10 first saw fail. A start passes only
 # when the simulator ends with 0 and the log's last line is BENCH PASS.
 BENCH_TWO_STATE_DIR    := build/bench/two_state
-BENCH_TWO_STATE_STARTS := 1 2 3 4 5 6 7 8
+BENCH_TWO_STATE_STARTS := $(shell seq 1 32)
 
 .PHONY: bench-two-state
 
