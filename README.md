@@ -26,7 +26,9 @@ clone of that commit, in a new build folder beside the lock, gave
 `SIGNOFF PASS nsb: 30 passed` with nothing pending, the lock and the
 record checks among the 30, and every project check and bad twin and the
 hand-off check passed (runs/r23_release.rst, runs/r23_signoff_excerpt.txt).
-signoff/pending is empty.
+signoff/pending was empty at that commit. It now holds the project's own
+row for a bench miss found after the release run (R24, listed under open
+items), which the sign-off command does not judge.
 
 Release 1.1 differs from release 1.0 (commit 15fe5d6, R19) by one RTL
 change: the BIST controller's clock gate also stays open while its
@@ -51,10 +53,10 @@ e666d43.
 | Outline | 1.6:1, 62% start, under 7 mm2 | 3,009.6 x 1,882.4 um, 5.665 mm2, cells and macros 62.0% of it | R23 | met |
 | Scan | 16 chains within 1%, lockup latches, shift on the routed netlist | 975 and 976, 31 latches, shift passes | R23 | met |
 | IR drop | 2% at 1.25 times the heavier load; sign-off 1.09% at the workload | 7.37 mV of 24 mV (BIST, 261 mW, VSS); sign-off ir 0.278% of 1.09% (VSS) | R23 | met |
-| Reset | no control output unknown after reset | none in 400 cycles (routed netlist); every bench run passes from two-state random starts 1 to 8 | R23, R22 | met |
+| Reset | no control output unknown after reset | none in 400 cycles (routed netlist); bench from two-state random starts: 2 of 32 fail | R23, R24 | met in part |
 | Macro ports | production test beyond BIST | every functional pin, both stuck-at values, but weight A_MEN stuck at 1 | R23 | met in part |
 | DRC, LVS | no marker, clean LVS | no marker from the deck's 590 rules, nor from 862 with the extra rules; LVS clean | R23 | met |
-| Sign-off | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 checks; nothing pending | R23 | met |
+| Sign-off | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 checks; no sign-off item pending | R23 | met |
 
 ## Closed and open
 
@@ -62,8 +64,7 @@ Closed: the sign-off of release 1.1 (R23), the specification, the review
 table, the reference model, the RTL at two lanes, frozen at commit 57ef775
 with the one change since listed in doc/plan.rst, section 13, the
 testbench (nine runs, mutants 30 of 30 and control 20 of 20 with no
-survivor, R22; every run passes from two-state random starts 1 to 8 of
-the second simulator, `make bench-two-state`, R22), the constraints of the
+survivor, R22), the constraints of the
 four modes, the flow from synthesis to GDS with timing met in every mode
 and corner and no router violation, the locked limits of the latest lock
 (IR 1.09% at the streaming power, outline area), the hand-off views with
@@ -88,9 +89,16 @@ Open, or met with a reservation:
 - Sign-off does not check metal density: the kit's deck finds Metal1 to
   Metal4, Activ and TopMetal2 below their minimum, so the chip's fill must
   cover the block (R23, section 6, doc/integration.rst, section 7).
-- The solver lanes' gated registers were not shown, by a run aimed at
-  it, to be free of effects of their power-up state; the two-state starts
-  of R22 found none.
+- The bench fails from two of the second simulator's random two-state
+  starts 1 to 32: start 31 (workload and the other weight runs) and start
+  25 (the BIST runs). The BIST sequencer's broadcast registers sit behind
+  its clock gate, which stays closed while the phase is idle, so with the
+  synchronized reset low from time zero they never reset in simulation;
+  the hardware resets them on the level. Holding that gate open while the
+  reset is low passed every run from starts 9 to 32 in a scratch copy, but
+  the RTL change needs a new layout and release run, not made yet. `make
+  bench-two-state` fails 1 of 32 and stands in signoff/pending as the
+  project's own row (R22, R24). The changes of R22 closed starts 3, 4 and 9.
 - The grid script's comment on overlapping via arrays is exact for
   TopVia1 only (R11).
 
