@@ -162,10 +162,10 @@ module mbist
   logic                    element_end;
   logic                    run_end;
 
-  // The gate stays open until the sequencer is back in idle, so that its
-  // registers also take the reset on a clock edge. Simulation applies the
+  // The gate is also open while rst_n is low, so that every sequencer
+  // register takes the reset on a clock edge too. Simulation applies the
   // reset only on its falling edge, which a reset low from time zero lacks.
-  assign sequencer_enable = start | busy_q | (phase_q != PHASE_IDLE);
+  assign sequencer_enable = start | busy_q | ~rst_n;
 
   // Hold lasts four cycles before A_BIST_EN, every other wait two
   assign phase_end = (phase_q == PHASE_HOLD) ? (wait_q == 2'd3) : wait_q[0];
