@@ -345,7 +345,8 @@ The two clocks are asynchronous to each other.
 Clock gating is explicit: one ``sg13g2_slgcp_1`` gate, behind the clock gate
 wrapper, for each solver lane and one for the BIST controller, with its test
 enable on ``scan_en``. Synthesis infers no gates. The BIST controller's gate
-is open from the start of a run until its sequencer is back in idle.
+is open from the start of a run until its end, and while the core reset is
+low.
 
 7.2 Crossings
 -------------
@@ -798,8 +799,8 @@ lower level.
 
 The RTL is frozen at commit 57ef775, the last commit that changed rtl/.
 From then on an RTL change needs a reason from a report, a review or a
-failing test, and is listed in this section with that reason. One change
-has been made since. It is listed below.
+failing test, and is listed in this section with that reason. Two changes
+have been made since. They are listed below.
 
 ========= ============================================ ==========================================
 Commit    Change                                       Reason
@@ -811,6 +812,12 @@ e666d43   The BIST controller's clock gate also stays  The workload run failed f
                                                        reset, low from time zero, no falling
                                                        edge. From reset the block behaves as
                                                        before, cycle for cycle.
+3b04481   The BIST controller's clock gate is open     The change of e666d43 left the BIST,
+          while the core reset is low, in place of     workload and other runs failing from
+          while the sequencer is out of idle           starts 25 and 31 (run R24): a broadcast
+                                                       register away from its reset value
+                                                       with the phase idle got no clock edge.
+                                                       From reset the block behaves as before.
 ========= ============================================ ==========================================
 
 The outline is fixed with the RTL at 3,009.6 by 1,882.44 um (5.665 mm2),
