@@ -52,7 +52,7 @@ follows.
    Cell area                      1.972 mm2     1.979 mm2
    Wire length                    7.36 m        7.39 m
    Power, workload                187.3 mW      189.3 mW
-   Hold buffers of the ECO stage  1,821         711
+   Hold buffers of the ECO stage  1,821         1,113
    Global route, edges over       2,382 (43)    3,166 (85)
    IR drop, sign-off, worst rail  0.254% (VDD)  0.278% (VSS)
    DRC markers, 590 rules         0             0

@@ -21,3 +21,4 @@ r21,5e2dcb6,signoff,0.535,0.0,0.108,2382,0,5665391,119061,repeat release run wit
 r22,27b05f0,record,0.528,0.0,0.110,2631,0,5668100,120500,every bench run passes from two-state starts 1 to 8 after the BIST gate change (e666d43) and the bench model's first-edge fix; first layout +0.076 ns setup at sign-off so the ECO stage repairs to 0.3 ns; outline grown to 3011 um failed the goals and is fixed from be5e5a6
 r23,c010c77,signoff,0.464,0.0,0.109,3166,0,5665391,119673,release 1.1: SIGNOFF PASS with nothing pending from a clean clone beside the lock; record 20 of 20; project checks and bad twins pass; CI 12 min; 57 min
 r24,145df43,bench,,,,,,,,bench from two-state starts 9 to 32: start 25 fails the BIST runs and start 31 the weight runs (BIST sequencer broadcast registers idle behind a closed gate); make bench-two-state over starts 1 to 32 fails 1 and stands in signoff/pending
+r25,c480c99,signoff,0.408,0.0,0.111,3959,0,5665391,120243,release 1.2: BIST gate open in reset (3b04481) closes the two-state misses (288 of 288 bench runs from starts 1 to 32); SIGNOFF PASS with nothing pending from a clean clone; record 20 of 20; project checks and bad twins pass; CI 14 min; 54 min
