@@ -191,28 +191,28 @@ runs/, and the netlist checks ran on the routed netlist of run R07.
    DR-07  Bench run bist_stream, wrapper assertion           Pass, assertion silent in every run
    DR-08  Scan chain check on the routed netlist; sign-off   Pass. 6 pairs stitched as units, no chain
           crossings check (R07)                              ends on a first stage
-   DR-09  Floorplan check and routing (R23)                  Pass. Router reports no violation; global
-                                                             route leaves 3,166 edges over the derated
-                                                             capacity, 85 short of tracks. Macros
+   DR-09  Floorplan check and routing (R25)                  Pass. Router reports no violation; global
+                                                             route leaves 3,959 edges over the derated
+                                                             capacity, 103 short of tracks. Macros
                                                              stand 4.8 um apart (3.78 um between
                                                              back-to-back rows), and no row lies within
                                                              one row of the array's south and north
                                                              faces, since abutting macros and that row
                                                              broke M1.b, M2.b and NW.b1
    DR-10  Utilization by region (R07)                        Pass, application strip at 46.1%
-   DR-11  Sign-off timing at slow and fast (R23)             Pass, worst hold +0.109 ns (fast), every
+   DR-11  Sign-off timing at slow and fast (R25)             Pass, worst hold +0.111 ns (fast), every
                                                              SRAM input above it
-   DR-12  IR script on both loads (R11, R23); locked limit   Pass. Streaming 180 mW, 7.15 mV; BIST
-          tightened to 1.09% at the streaming power          261 mW, 7.37 mV; limit 24 mV
+   DR-12  IR script on both loads (R11, R25); locked limit   Pass. Streaming 177 mW, 7.06 mV; BIST
+          tightened to 1.09% at the streaming power          258 mW, 7.58 mV; limit 24 mV
    DR-13  Utilization by region (R07)                        Pass, north pin field at 52.9%
    DR-14  Bench run bist_stream                              Pass
    DR-15  Bench run commits                                  Pass
    DR-16  Bench runs bist (9,276 cycles) and bist_fault;     Pass. The unit simulation with an
           netlist BIST with a fault in one macro model       intra-word coupling fault is not kept
-   DR-17  Macro port scan test on the routed netlist (R23)   Pass, every functional pin both stuck-at
+   DR-17  Macro port scan test on the routed netlist (R25)   Pass, every functional pin both stuck-at
                                                              values, but weight A_MEN stuck at 1 shows
                                                              only through accesses during shift, and
-                                                             for W0.4 not at all
+                                                             for W0.5 not at all
    DR-18  Bench run resets                                   Pass
    DR-19  Bench run frames                                   Pass
    ====== ================================================== ==========================================
