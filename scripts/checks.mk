@@ -276,7 +276,7 @@ route_drc = if grep -q '^eco: .* nets routed again' $(LAYOUT_DIR)/logs/6_4_eco.l
             fi
 
 # $(call route_check,DATABASE,DRC REPORT,DRC LOG,TIMING,REPORT)
-route_check = ROUTE_DB=$(1) ROUTE_DRC=$(2) ROUTE_LOG=$(3) ROUTE_TIMING=$(4) ROUTE_PENDING=signoff/pending \
+route_check = ROUTE_DB=$(1) ROUTE_DRC=$(2) ROUTE_LOG=$(3) ROUTE_TIMING=$(4) ROUTE_PENDING=tb/pending \
               $(PNR) scripts/check_route.tcl | grep -v '^\[INFO\|generated-by' | tee $(5); \
               status=$${PIPESTATUS[0]}
 

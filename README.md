@@ -26,7 +26,7 @@ clone of that commit, in a new build folder beside the lock, gave
 `SIGNOFF PASS nsb: 30 passed` with nothing pending, the lock and the
 record checks among the 30, and every project check and bad twin and the
 hand-off check passed (runs/r25_release.rst, runs/r25_signoff_excerpt.txt).
-signoff/pending is empty.
+tb/pending is empty.
 
 Release 1.2 differs from release 1.0 (commit 15fe5d6, R19) by one RTL
 change, made in two steps: the BIST controller's clock gate is also open
@@ -110,7 +110,7 @@ design, bench, mutant and coverage checks, its early check on the placed
 layout and the project's floorplan check, then builds the clock tree,
 routes, runs the ECO stage and writes the GDS, holds the routed database
 to the routing gate (no unrouted net, unconnected supply, router DRC
-violation or negative slack that signoff/pending doesn't list) and proves
+violation or negative slack that tb/pending doesn't list) and proves
 the routed netlist equal to the RTL with scan held off. From a clean clone
 with an empty home folder it took 14 minutes at commit c480c99, beside
 a release run, with all 14 steps passing (R25).
