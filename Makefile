@@ -144,8 +144,10 @@ congestion:
 # ======================================================================
 
 # The worst setup and hold path of each mode at slow and fast, from the
-# sign-off run's own reports, and the clock figures of the routed
-# database with that run's parasitics, one corner a session
+# sign-off run's own reports, the clock figures of the routed database
+# with that run's parasitics, one corner a session, the clock network's
+# cells and power from that run's power reports, and the hold buffers by
+# class
 SIGNOFF_RUN   ?= build/signoff/$(DESIGN_NAME)
 EXCERPTS_DIR  := build/excerpts
 CORNER_slow   := slow_1p08V_125C
@@ -163,4 +165,23 @@ excerpts:
 	    || { tail -5 $(EXCERPTS_DIR)/clock_$$corner.log; exit 1; }; \
 	done
 	@grep -h '^CLOCK' $(EXCERPTS_DIR)/clock_slow.log $(EXCERPTS_DIR)/clock_fast.log | tee $(EXCERPTS_DIR)/clocks.txt
+	python3 scripts/clock_power.py $(SIGNOFF_RUN) > $(EXCERPTS_DIR)/clock_power.txt \
+	  || { cat $(EXCERPTS_DIR)/clock_power.txt; exit 1; }
+	@tail -1 $(EXCERPTS_DIR)/clock_power.txt
+	@$(MAKE) --no-print-directory hold-classes
 	@head -17 $(EXCERPTS_DIR)/paths.txt
+
+# Hold buffers that the ECO stage added, and every hold buffer of the
+# layout, by the class of the pins that they delay
+HOLD_LEFS := $(filter-out %sg13g2_tech.lef,$(GDS_LEFS))
+
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(EXCERPTS_DIR)
+	@{ echo "ECO stage"; \
+	  python3 scripts/hold_classes.py $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/reports/6_4_eco_added.txt $(HOLD_LEFS) \
+	    || exit 1; \
+	  echo; echo "Layout"; \
+	  python3 scripts/hold_classes.py $(LAYOUT_DIR)/6_final.def - $(HOLD_LEFS) || exit 1; \
+	} > $(EXCERPTS_DIR)/hold_classes.txt; \
+	status=$$?; cat $(EXCERPTS_DIR)/hold_classes.txt; exit $$status

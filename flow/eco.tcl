@@ -90,6 +90,15 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets routed again"
 
+# Cells the repair added, for the hold buffer classes
+set added [open $reports/6_4_eco_added.txt w]
+dict for {name state} [cell_states] {
+  if {![dict exists $before $name]} {
+    puts $added "$name [lindex $state 0]"
+  }
+}
+close $added
+
 global_route -end_incremental
 repair_antennas $ANTENNA_CELL -ratio_margin $ANTENNA_MARGIN
 filler_placement $FILL_CELLS

@@ -93,5 +93,43 @@ foreach clock {clk tck} {
     puts [format "CLOCK %-4s %-5s macros    %6d  insertion min %.3f mean %.3f max %.3f ns  offset %.3f ns" \
       $clock $corner [llength $macro_pins] $macro_low $macro_mean $macro_high [expr {$mean - $macro_mean}]]
   }
+
+  # Registers on port paths, as far from the mean as they stand
+  set clock_pin_of [dict create]
+  foreach pin $pins {
+    dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set port_pins [dict create]
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[get_full_name $port] in {clk tck rst_n trst_n}} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set cells [get_fanout -from $port -endpoints_only -only_cells]
+    } else {
+      set cells [get_fanin -to $port -startpoints_only -only_cells]
+    }
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      if {[dict exists $clock_pin_of $name]} {
+        dict set port_pins $name [dict get $clock_pin_of $name]
+      }
+    }
+  }
+  if {[dict size $port_pins] == 0} {
+    puts "CLOCK FAIL: no port register of $clock"
+    exit 1
+  }
+  set deviation 0.0
+  set farthest ""
+  foreach {name pin} $port_pins {
+    set distance [expr {abs([late_arrival $pin $clock] - $mean)}]
+    if {$distance > $deviation} {
+      set deviation $distance
+      set farthest $name
+    }
+  }
+  puts [format "CLOCK %-4s %-5s ports     %6d  farthest from the mean %.3f ns  %s" \
+    $clock $corner [dict size $port_pins] $deviation $farthest]
 }
 exit 0
