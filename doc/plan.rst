@@ -580,6 +580,17 @@ Each lane's clock gate and the BIST controller's gate sit at the root of the
 branch they feed, and the gated branches are balanced with the free-running
 ones. ``tck`` has a small tree of its own below the north pin field.
 
+The weight macros block Metal1 to Metal4, so a clock wire can't cross the
+weight array from north to south. The registers in each of the four pin
+channels (capture registers, collars, write data) therefore hang on a
+branch of their own, one for ``clk`` and one for each clock gate with
+registers there, rooted at the channel's west mouth, within 20 um of the
+die's north-south centre line.
+Each branch runs along its channel only. The rest of the tree is built
+with the array closed to its buffers, and it balances the channel branches
+with their own insertion delay. Leaf clusters take up to 8 registers within
+100 um, so that nearly every leaf buffer drives the fanout limit.
+
 10.2 Macro clock offset
 -----------------------
 
@@ -599,25 +610,39 @@ for the macros.
    SRAM hold, data and mask, 512x64                     1.05 ns   0.41 ns
    SRAM hold, data and mask, 256x32                     0.91 ns   0.36 ns
    Clock to output of ``sg13g2_sdfrbpq_1``, light load  0.30 ns   0.13 ns
-   Register branch below the split, L (planned)         1.5 ns    0.7 ns
+   Register branch below the split, L (routed tree)     2.9 ns    1.35 ns
+   Hold margin that the repairs keep, m                 0.10 ns   0.10 ns
    ==================================================== ========= =========
 
 With the 50 ps hold uncertainty and the 5% derates on the launch path and on
 both branches below their split, the hold check at a macro input requires
 
-   1.05 D >= t_hold + 0.05 - 0.95 t_cq + 0.10 L
+   1.05 D >= t_hold + 0.05 - 0.95 t_cq + 0.10 L + m
 
-For data and mask of the 512x64, the worst inputs, this gives
-D >= (1.05 + 0.05 - 0.285 + 0.15) / 1.05 = 0.92 ns at slow and
-D >= (0.41 + 0.05 - 0.12 + 0.07) / 1.05 = 0.39 ns at fast. The offset is set
-to 1.0 ns at slow. The same buffers give 0.45 ns at fast, because the kit's
-buffer delays at fast are 0.45 to 0.48 of those at slow. The SRAM hold grows
-with the clock slew at the macro pin, so hold cells in the channels cover
-the pins where the placed slews or wires leave less.
+The register branch L is taken from the routed tree, whose split lies at
+the clock port, so its derates count in full. For data and mask of the
+512x64, the worst inputs, this gives
+D >= (1.05 + 0.05 - 0.285 + 0.29 + 0.10) / 1.05 = 1.15 ns at slow and
+D >= (0.41 + 0.05 - 0.12 + 0.135 + 0.10) / 1.05 = 0.55 ns at fast. The kit's
+buffer delays at fast are 0.45 to 0.48 of those at slow, so the fast figure
+binds, at 1.15 to 1.22 ns at slow. The offset is set to 1.25 ns at slow,
+within 0.1 ns. The routed tree of R26 gave 1.28 ns at slow and 0.56 ns at
+fast, a ratio of 0.44.
+
+The offset counts from the mean of all registers, while the registers that
+drive a macro can reach the clock earlier than the mean, and the SRAM hold
+grows with the clock slew at the macro pin. Hold cells beside the macros
+cover those pins, 157 basis data pins and 36 weight pins in R26.
+
+An offset of 1.0 ns, the aim of the first layouts, met the data and mask
+holds only while the channel registers reached the clock 0.3 ns after the
+rest of the tree. Once the channel branches balanced them, 540 of the last
+repair's hold buffers went to weight macro inputs and 261 to basis macro
+inputs (runs, R26).
 
 The macro inputs lose 0.95 D of their setup window. Launched from a register
 at slow, against the largest SRAM setup at small slews (0.46 ns, on
-``A_MEN``), they keep about 5.4 ns for wire and buffering.
+``A_MEN``), they keep about 5.1 ns for wire and buffering.
 
 The read path gains the offset. The table below gives the slack at slow of a
 macro output captured at the pin edge, with the macros' clock-to-output of
@@ -632,9 +657,9 @@ derate on it and 0.2 ns of register setup.
    Period less setup uncertainty             7.46 ns     7.46 ns
    Clock to output, times 1.05               6.74 ns     5.39 ns
    Register setup                            0.20 ns     0.20 ns
-   Branch derates, 0.10 L                    0.15 ns     0.15 ns
-   Slack without offset                      0.37 ns     1.73 ns
-   Slack with the offset, plus 1.05 D        1.42 ns     2.78 ns
+   Branch derates, 0.10 L                    0.29 ns     0.29 ns
+   Slack without offset                      0.23 ns     1.58 ns
+   Slack with the offset, plus 1.05 D        1.54 ns     2.90 ns
    ========================================= =========== ===========
 
 At fast, the macros' clock-to-output of at least 1.84 ns covers the offset

@@ -45,6 +45,85 @@ $macro_root setLocation $centre_x $centre_y
 $macro_root setPlacementStatus PLACED
 
 # ======================================================================
+# Weight channels
+# ======================================================================
+
+# The weight macros block Metal1 to Metal4, so no clock wire can cross
+# the array upright, while the tree builder estimates its wires straight
+# across it. The registers in each pin channel therefore get branches of
+# their own, rooted at the channel's west mouth, and the array is closed
+# to the register tree's buffers.
+set dbu [$block getDbUnitsPerMicron]
+set weight_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $WEIGHT_MASTER} {
+    lappend weight_boxes [$inst getBBox]
+  }
+}
+set row_bottoms [lsort -integer -unique [lmap box $weight_boxes {$box yMin}]]
+if {[llength $weight_boxes] != 16 || [llength $row_bottoms] != 8} {
+  error "found [llength $weight_boxes] weight macros in [llength $row_bottoms] rows, expected 16 in 8"
+}
+set array_x0 [tcl::mathfunc::min {*}[lmap box $weight_boxes {$box xMin}]]
+set array_x1 [tcl::mathfunc::max {*}[lmap box $weight_boxes {$box xMax}]]
+set array_y0 [lindex $row_bottoms 0]
+set array_y1 [tcl::mathfunc::max {*}[lmap box $weight_boxes {$box yMax}]]
+
+# Channel p lies between the top of row 2p and the bottom of row 2p+1
+set channels {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set bottom [lindex $row_bottoms [expr {2 * $pair}]]
+  set top [tcl::mathfunc::max {*}[lmap box $weight_boxes {expr {[$box yMin] == $bottom ? [$box yMax] : 0}}]]
+  lappend channels [list $top [lindex $row_bottoms [expr {2 * $pair + 1}]]]
+}
+
+# Moves the clock pins of a net that lie in a channel to a new net driven
+# from the channel's west mouth. Returns the new nets.
+proc branch_channels {net master} {
+  set block [ord::get_db_block]
+  set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set driver_master [[ord::get_db] findMaster $master]
+  set branches {}
+  foreach channel $::channels pair {0 1 2 3} {
+    lassign $channel bottom top
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if {$x > $::array_x0 && $x < $::array_x1 && $y > $bottom - $margin && $y < $top + $margin} {
+        lappend pins $iterm
+      }
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set name [$net getName]_channel_$pair
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    set driver [odb::dbInst_create $block $driver_master ${name}_root]
+    [$driver findITerm X] connect $branch
+    [$driver findITerm A] connect $net
+    $driver setLocation [expr {$::array_x0 - [$driver_master getWidth] - 10 * [$block getDbUnitsPerMicron]}] \
+      [expr {($bottom + $top) / 2}]
+    $driver setPlacementStatus PLACED
+    puts "cts: [llength $pins] pins of [$net getName] on $name"
+    lappend branches $name
+  }
+  return $branches
+}
+
+# ======================================================================
 # Register trees
 # ======================================================================
 
@@ -54,12 +133,62 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
 
+# Channel branches of clk and of each clock gate, built first, so that the
+# register tree balances the rest against them
+set gated_nets {}
+foreach inst [$block getInsts] {
+  set gclk [$inst findITerm GCLK]
+  if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
+    lappend gated_nets [$gclk getNet]
+  }
+}
+set channel_nets {}
+foreach net [concat [list $clock_net] $gated_nets] {
+  lappend channel_nets {*}[branch_channels $net $CTS_ROOT_BUFFER]
+}
+detailed_placement
+clock_tree_synthesis -clk_nets $channel_nets \
+  -buf_list $CTS_BUFFERS \
+  -sink_clustering_size $CTS_CLUSTER_SIZE \
+  -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
+  {*}$tree_options
+
+# The branches are fixed while the register tree is built, because the
+# tree builder moves the clock cells below it clear of the blockage
+set branch_cells {}
+foreach name $channel_nets {
+  set nets [list [$block findNet $name]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$inst getMaster] getName] ni $CTS_BUFFERS} {
+        continue
+      }
+      lappend branch_cells $inst
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+  lappend branch_cells [$block findInst ${name}_root]
+}
+foreach inst $branch_cells {
+  $inst setPlacementStatus FIRM
+}
+set array_blockage [create_blockage -region [list \
+  [expr {double($array_x0) / $dbu}] [expr {double($array_y0) / $dbu}] \
+  [expr {double($array_x1) / $dbu}] [expr {double($array_y1) / $dbu}]]]
 clock_tree_synthesis \
   -buf_list $CTS_BUFFERS \
   -root_buf $CTS_ROOT_BUFFER \
   -sink_clustering_size $CTS_CLUSTER_SIZE \
   -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
   {*}$tree_options
+odb::dbBlockage_destroy $array_blockage
+foreach inst $branch_cells {
+  $inst setPlacementStatus PLACED
+}
+puts "cts: [llength $branch_cells] channel branch cells held in place"
 
 # Register root at the die centre, beside the branch root, so that the
 # branches fan out from the middle of the die

@@ -152,16 +152,19 @@ set MAX_REGION_UTILIZATION 0.80
 # Clock tree
 # ======================================================================
 
-# Leaf clusters within the kit's fanout limit. No buffer distance is set,
-# because 160 to 400 um made the register tree 17 to 43 levels deep.
+# Leaf clusters within the kit's fanout limit. At 60 um a leaf drove 5
+# registers on average, and 100 um fills most leaves to 8. No buffer
+# distance is set, because 160 to 400 um made the register tree 17 to 43
+# levels deep.
 set CTS_CLUSTER_SIZE     8
-set CTS_CLUSTER_DIAMETER 60
+set CTS_CLUSTER_DIAMETER 100
 set CTS_MAX_SKEW         0.3
 set CTS_BUFFERS          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set CTS_ROOT_BUFFER      sg13g2_buf_16
 
-# Macro clock pins ahead of the registers at the slow corner
-set MACRO_CLOCK_OFFSET    1.0
+# Macro clock pins ahead of the registers at the slow corner, from the
+# SRAM data and mask hold at fast with the routed tree's derates
+set MACRO_CLOCK_OFFSET    1.25
 set MACRO_CLOCK_TOLERANCE 0.1
 set MACRO_CLOCK_BUFFER    sg13g2_buf_8
 set MACRO_CLOCK_PINS      {A_CLK A_BIST_CLK}
