@@ -151,6 +151,7 @@ clock_tree_synthesis -clk_nets $channel_nets \
   -buf_list $CTS_BUFFERS \
   -sink_clustering_size $CTS_CLUSTER_SIZE \
   -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
+  -sink_clustering_buffer $CTS_LEAF_BUFFER \
   {*}$tree_options
 
 # The branches are fixed while the register tree is built, because the
@@ -183,6 +184,7 @@ clock_tree_synthesis \
   -root_buf $CTS_ROOT_BUFFER \
   -sink_clustering_size $CTS_CLUSTER_SIZE \
   -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
+  -sink_clustering_buffer $CTS_LEAF_BUFFER \
   {*}$tree_options
 odb::dbBlockage_destroy $array_blockage
 foreach inst $branch_cells {

@@ -153,14 +153,17 @@ set MAX_REGION_UTILIZATION 0.80
 # ======================================================================
 
 # Leaf clusters within the kit's fanout limit. At 60 um a leaf drove 5
-# registers on average, and 100 um fills most leaves to 8. No buffer
-# distance is set, because 160 to 400 um made the register tree 17 to 43
-# levels deep.
+# registers on average, and 100 um fills most leaves to 8. The tree
+# builder then sized the leaves up to buf_4 and buf_8, which raised the
+# clock power by 9%, so the leaves are buf_2, with about 160 ps of slew at
+# slow. No buffer distance is set, because 160 to 400 um made the
+# register tree 17 to 43 levels deep.
 set CTS_CLUSTER_SIZE     8
 set CTS_CLUSTER_DIAMETER 100
 set CTS_MAX_SKEW         0.3
 set CTS_BUFFERS          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set CTS_ROOT_BUFFER      sg13g2_buf_16
+set CTS_LEAF_BUFFER      sg13g2_buf_2
 
 # Macro clock pins ahead of the registers at the slow corner, from the
 # SRAM data and mask hold at fast with the routed tree's derates
@@ -183,9 +186,9 @@ set CAP_MARGIN   15
 # Capacitance of the extracted wires at each corner, as sign-off takes it
 set CORNER_CAP_SCALE {slow 1.12 fast 0.88}
 
-# The ECO stage reads setup within 0.05 ns of sign-off, and repairs it to
-# this margin, so that sign-off keeps one whatever the placement gave
-set ECO_SETUP_MARGIN 0.3
+# The ECO stage repairs setup to this margin on its own extraction, which
+# read 0.1 ns below sign-off on the lane to controller paths (R27)
+set ECO_SETUP_MARGIN 0.45
 
 # ======================================================================
 # Routing
