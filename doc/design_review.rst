@@ -168,7 +168,46 @@ The findings of the second review are listed below.
                                                      section 2.1).
    ===== ======== ================================== ================================== ==================================
 
-3. Results
+3. Review of the clock tree change
+==================================
+
+The clock tree change of release 1.3 (plan, sections 10.1 and 10.2) was
+reviewed in the same way, by a reviewer who had no part in it and had the
+requirements, the plan and the layout of release 1.2. Its findings are
+listed below.
+
+.. table:: Review of the clock tree change
+
+   ===== ======== ================================== ================================== ==================================
+   ID    Severity Failing case                       Fix                                Covered by
+   ===== ======== ================================== ================================== ==================================
+   DR-20 Medium   The routed tree of release 1.2 had The offset is checked on the       Sign-off hold at fast, and the
+                  a fast to slow ratio of 0.40, not  routed tree at both corners in     hold buffer classes of each run
+                  0.45 to 0.48, so 1.25 ns at slow   each run. The new tree gave 0.46.  (``make excerpts``).
+                  gives 0.46 to 0.54 ns at fast,     Hold cells cover the pins that
+                  short of the 0.55 ns that the      fall short.
+                  data and mask hold needs.
+
+   DR-21 Medium   The offset counts from the mean    None in the tree. The pins that    Hold buffer classes, SRAM input by
+                  register, while the registers that fall short take hold cells beside  macro kind, in each run.
+                  drive the basis macros reach the   the basis macros. Tuning the
+                  clock up to 0.17 ns earlier, so    offset for each macro against its
+                  basis data pins fall 0.03 to 0.12  own input registers is left open.
+                  ns short at fast.
+
+   DR-22 Medium   Chain steps between a channel      None needed: the branches lie      Sign-off hold in ``shift``, and
+                  branch and the rest of the tree    below the ``clk`` root, one tree   the scan shift through every chain
+                  have no lockup latch, and their    in the sense of section 10.1, and  on the routed netlist.
+                  shift hold margin at fast is about the flow repairs shift hold with
+                  0.04 ns before repair.             ``scan_en`` left free.
+   ===== ======== ================================== ================================== ==================================
+
+The reviewer also found the read path table of section 10.2 still using
+the old register branch, which was corrected. The offset of 1.0 ns had
+itself failed once the channel registers were balanced (R26): 801 of the
+ECO stage's hold buffers went to macro data inputs.
+
+4. Results
 ==========
 
 The test or run that covers each finding, and its result so far, are

@@ -626,13 +626,13 @@ D >= (1.05 + 0.05 - 0.285 + 0.29 + 0.10) / 1.05 = 1.15 ns at slow and
 D >= (0.41 + 0.05 - 0.12 + 0.135 + 0.10) / 1.05 = 0.55 ns at fast. The kit's
 buffer delays at fast are 0.45 to 0.48 of those at slow, so the fast figure
 binds, at 1.15 to 1.22 ns at slow. The offset is set to 1.25 ns at slow,
-within 0.1 ns. The routed tree of R26 gave 1.28 ns at slow and 0.56 ns at
-fast, a ratio of 0.44.
+within 0.1 ns. The routed tree of R26 gave 1.24 ns at slow and 0.57 ns at
+fast, a ratio of 0.46.
 
 The offset counts from the mean of all registers, while the registers that
 drive a macro can reach the clock earlier than the mean, and the SRAM hold
 grows with the clock slew at the macro pin. Hold cells beside the macros
-cover those pins, 157 basis data pins and 36 weight pins in R26.
+cover those pins, 199 basis data pins and 38 weight pins in R26.
 
 An offset of 1.0 ns, the aim of the first layouts, met the data and mask
 holds only while the channel registers reached the clock 0.3 ns after the
