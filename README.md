@@ -26,8 +26,9 @@ clone of that commit, in a new build folder beside the lock, gave
 `SIGNOFF PASS nsb: 30 passed` with nothing pending, the lock and the
 record checks among the 30, and every project check and bad twin and the
 hand-off check passed (runs/r28_release.rst,
-runs/r28_signoff_excerpt.txt). tb/pending is empty. Later commits change
-only runs/, doc/ and this file.
+runs/r28_signoff_excerpt.txt). tb/pending was empty in that run; it now
+holds one project row, the routing margin below, which no sign-off check
+judges. Later commits change only runs/, doc/, tb/pending and this file.
 
 Release 1.3 has the frozen RTL of release 1.2. Its tree stage was
 rebuilt after the drift of the clock figures from release to release was
@@ -87,8 +88,8 @@ second simulator, `make bench-two-state`, R25), the constraints of the
 four modes, the flow from synthesis to GDS with timing met in every mode
 and corner and no router violation, the clock tree's skew, offset and
 hold targets (R26), the setup target (R27), the locked limits and the
-locked testbench of the latest lock, whose open-item list is tb/pending
-(empty), the hand-off views with their read-back check, the integration
+locked testbench of the latest lock, whose open-item list is tb/pending,
+the hand-off views with their read-back check, the integration
 notes, and the project's checks on the routed netlist: chain check, scan
 shift, BIST through the TAP, reset-x, IR of both loads, floorplan,
 latency and the macro port test, each with a bad twin that fails.
