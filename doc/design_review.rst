@@ -231,9 +231,9 @@ runs/, and the netlist checks ran on the routed netlist of run R07.
    DR-08  Scan chain check on the routed netlist; sign-off   Pass. 6 pairs stitched as units, no chain
           crossings check (R07)                              ends on a first stage
    DR-09  Floorplan check and routing (R28)                  Pass. Router reports no violation; global
-                                                             route leaves 5,261 edges over the
-                                                             adjusted capacity (GRT-9010), all with
-                                                             free tracks. Macros stand 4.8 um apart
+                                                             route leaves 3,907 edges over the
+                                                             derated capacity, 97 short of tracks
+                                                             (R29). Macros stand 4.8 um apart
                                                              (3.78 um between back-to-back rows),
                                                              and no row lies within one row of the
                                                              array's south and north faces, since

@@ -52,7 +52,7 @@ margin kept it.
 Density screen over the corridors. A blockage of 40% density over both
 corridors, kept through placement, pushed the lane logic back into the
 solver band. Placement ended at -1.53 ns (against 0.00 ns), and global
-routing stopped with GRT-0116, with 2,121 gcell edges short of tracks near
+routing stopped on congestion, with 2,121 gcell edges short of tracks near
 the mouth of channel 3. The band cannot take the lanes' logic at the
 outline fixed at freeze, and the attempt was dropped.
 

@@ -18,10 +18,11 @@ is in release 1.3.
 =========
 
 The figures of earlier records (2,382 edges, 43 short of tracks, in R17;
-3,959 and 103 in R25) are the last ``GRT-9038 Overflow`` line of the route
-stage's first full global route in ``logs/6_3_route.log``. The entries of
-the congestion report, which ``make congestion`` reads, are another count
-(4,183 on the layout of R25). The table below uses the first.
+3,959 and 103 in R25) are the router's overflow count after the last pass
+of the route stage's first full global route, in ``logs/6_3_route.log``
+(tools/README.rst names the line). The entries of the congestion report,
+which ``make congestion`` reads, are another count (4,183 on the layout
+of R25). The table below uses the first.
 
 2. Diagnosis
 ============

@@ -23,6 +23,6 @@ r23,c010c77,signoff,0.464,0.0,0.109,3166,0,5665391,119673,release 1.1: SIGNOFF P
 r24,145df43,bench,,,,,,,,bench from two-state starts 9 to 32: start 25 fails the BIST runs and start 31 the weight runs (BIST sequencer broadcast registers idle behind a closed gate); make bench-two-state over starts 1 to 32 fails 1 and stands in signoff/pending
 r25,c480c99,signoff,0.408,0.0,0.111,3959,0,5665391,120243,release 1.2: BIST gate open in reset (3b04481) closes the two-state misses (288 of 288 bench runs from starts 1 to 32); SIGNOFF PASS with nothing pending from a clean clone; record 20 of 20; project checks and bad twins pass; CI 14 min; 54 min
 r26,d1c5709,signoff-partial,0.418,0.0,0.109,,0,5665391,117959,weight channel clock branches held in place and the array closed to the register tree; 100 um leaf clusters; macro offset aim 1.25 ns; register skew 0.758 to 0.284 ns and port skew 0.495 to 0.133 ns at slow; clock power up to 35.0 mW from buf_4 and buf_8 leaves; ECO hold buffers 888
-r27,1d3b49b,signoff-partial,0.614,0.0,0.113,3907,0,5665391,119437,buf_2 leaves and ECO setup margin 0.45 ns: clock power 28.5 mW (15.7%) and 2967 clock cells; ECO hold buffers 731; lane to controller path +0.59 ns; corridor density screen dropped after placement at -1.53 ns and GRT-0116
+r27,1d3b49b,signoff-partial,0.614,0.0,0.113,3907,0,5665391,119437,buf_2 leaves and ECO setup margin 0.45 ns: clock power 28.5 mW (15.7%) and 2967 clock cells; ECO hold buffers 731; lane to controller path +0.59 ns; corridor density screen dropped after placement at -1.53 ns and a congestion stop of global routing
 r28,37df4ff,signoff,0.614,0.0,0.113,3907,0,5665391,119437,release 1.3: SIGNOFF PASS with nothing pending from a clean clone beside the lock; record 20 of 20; project checks and bad twins pass; CI 33 min beside the release run; clk skew 0.261 ns and port skew 0.114 ns at slow; clock power 28.5 mW; ECO hold buffers 731
 r29,c2fc08c,route,,,,1678,0,5665391,,bays east of B1 and B4 at 20% and capture registers fenced in their channels during global placement on the release 1.2 tree: 1678 edges over derated capacity (5 short) at seed 1 and 1103 to 1758 over seeds 1 to 4; flow setup +0.755 ns; not in release 1.3
