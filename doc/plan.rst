@@ -585,11 +585,12 @@ weight array from north to south. The registers in each of the four pin
 channels (capture registers, collars, write data) therefore hang on a
 branch of their own, one for ``clk`` and one for each clock gate with
 registers there, rooted at the channel's west mouth, within 20 um of the
-die's north-south centre line.
-Each branch runs along its channel only. The rest of the tree is built
-with the array closed to its buffers, and it balances the channel branches
-with their own insertion delay. Leaf clusters take up to 8 registers within
-100 um, so that nearly every leaf buffer drives the fanout limit.
+die's north-south centre line. Each branch runs along its channel only.
+The rest of the tree is built with the array closed to its buffers, and it
+balances the channel branches with their own insertion delay. Leaf
+clusters take up to 8 registers within 100 um, so that nearly every leaf
+buffer drives the fanout limit, and the leaves are ``sg13g2_buf_2``, the
+smallest buffer that meets the clock slew.
 
 10.2 Macro clock offset
 -----------------------
@@ -610,7 +611,7 @@ for the macros.
    SRAM hold, data and mask, 512x64                     1.05 ns   0.41 ns
    SRAM hold, data and mask, 256x32                     0.91 ns   0.36 ns
    Clock to output of ``sg13g2_sdfrbpq_1``, light load  0.30 ns   0.13 ns
-   Register branch below the split, L (routed tree)     2.9 ns    1.35 ns
+   Register branch below the split, L (routed tree)     2.9 ns    1.25 ns
    Hold margin that the repairs keep, m                 0.10 ns   0.10 ns
    ==================================================== ========= =========
 
@@ -623,9 +624,9 @@ The register branch L is taken from the routed tree, whose split lies at
 the clock port, so its derates count in full. For data and mask of the
 512x64, the worst inputs, this gives
 D >= (1.05 + 0.05 - 0.285 + 0.29 + 0.10) / 1.05 = 1.15 ns at slow and
-D >= (0.41 + 0.05 - 0.12 + 0.135 + 0.10) / 1.05 = 0.55 ns at fast. The kit's
+D >= (0.41 + 0.05 - 0.12 + 0.125 + 0.10) / 1.05 = 0.54 ns at fast. The kit's
 buffer delays at fast are 0.45 to 0.48 of those at slow, so the fast figure
-binds, at 1.15 to 1.22 ns at slow. The offset is set to 1.25 ns at slow,
+binds, at 1.12 to 1.20 ns at slow. The offset is set to 1.25 ns at slow,
 within 0.1 ns. The routed tree of R26 gave 1.24 ns at slow and 0.57 ns at
 fast, a ratio of 0.46.
 
