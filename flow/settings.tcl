@@ -143,6 +143,10 @@ set TAP_PIN_LENGTH 10.0
 
 set PLACE_DENSITY 0.62
 
+# Cell density, in percent, in the bays between B1 and B2 and between B4
+# and B5, during global placement
+set BAY_DENSITY   20
+
 # Limits of the floorplan check: cells and macros over the die, and cells
 # over the free area of the core and of each region
 set MAX_CORE_UTILIZATION   0.70
