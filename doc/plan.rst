@@ -562,6 +562,26 @@ Signals route on Metal1 to Metal5, and they cross the macros on Metal5
 only. The supply grid uses Metal5 and TopMetal1 (section 11.3). TopMetal2 is
 left to the chip.
 
+9.5 Global placement
+--------------------
+
+Two placement rules hold during global placement only, and are removed
+before the scan chains are stitched, so that the repairs can still put
+buffers anywhere and the floorplan check sees no keep-out beyond its own.
+
+The bays east of B1 and B4, between the ends of the basis rows and B2 and
+B5, are held to a cell density of 20%. Without this, about a quarter of
+each lane spread into the bays, and every wire back to the rest of the lane
+passed the 113 um gap between the basis row's end and the weight array,
+which then carried about 390 horizontal tracks against 250 to 280 after
+derating.
+
+With the bays held, lane and controller logic moved into the weight pin
+channels instead and pushed the capture registers out of them. Each weight
+macro's 32 capture registers are therefore fenced in its half of its pin
+channel, the half next to its pin edge, and no other cell stands there
+while the fence holds.
+
 10. Clock tree
 ==============
 
