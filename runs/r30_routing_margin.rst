@@ -44,8 +44,8 @@ The ECO stage closed at +0.491 ns of setup at slow (a chain end, which
 the flow holds to half a period) and +0.111 ns of hold at fast, with 751
 hold buffers. The sign-off command's timing checks alone (``--only
 parasitics,corners,slack,clocks,electrical,power``) passed on this
-layout, with +0.811 ns of setup at slow and +0.112 ns of hold at fast in
-every mode. This layout became release 1.4 (R31).
+layout, with +0.666 ns of setup at slow (a chain end in capture; +0.811
+ns in ``func``) and +0.112 ns of hold at fast, worst of every mode. This layout became release 1.4 (R31).
 
 2. A seam of two macro gaps
 ===========================
