@@ -230,36 +230,36 @@ runs/, and the netlist checks ran on the routed netlist of run R07.
    DR-07  Bench run bist_stream, wrapper assertion           Pass, assertion silent in every run
    DR-08  Scan chain check on the routed netlist; sign-off   Pass. 6 pairs stitched as units, no chain
           crossings check (R07)                              ends on a first stage
-   DR-09  Floorplan check and routing (R28)                  Pass. Router reports no violation; global
-                                                             route leaves 3,907 edges over the
-                                                             derated capacity, 97 short of tracks
-                                                             (R29). Macros stand 4.8 um apart
+   DR-09  Floorplan check and routing (R31)                  Pass. Router reports no violation; global
+                                                             route leaves 1,431 edges over the
+                                                             derated capacity, 4 short of tracks
+                                                             (R30, R31). Macros stand 4.8 um apart
                                                              (3.78 um between back-to-back rows),
                                                              and no row lies within one row of the
                                                              array's south and north faces, since
                                                              abutting macros and that row broke
                                                              M1.b, M2.b and NW.b1
    DR-10  Utilization by region (R07)                        Pass, application strip at 46.1%
-   DR-11  Sign-off timing at slow and fast (R28)             Pass, worst hold +0.113 ns (fast), every
-                                                             SRAM input above it; macro offset 1.241
-                                                             ns at slow, 0.565 ns at fast
-   DR-12  IR script on both loads (R11, R28); locked limit   Pass. Streaming 175 mW, 7.30 mV; BIST
-          tightened to 1.09% at the streaming power          255 mW, 7.81 mV; limit 24 mV
+   DR-11  Sign-off timing at slow and fast (R31)             Pass, worst hold +0.112 ns (fast), every
+                                                             SRAM input above it; macro offset 1.224
+                                                             ns at slow, 0.498 ns at fast
+   DR-12  IR script on both loads (R11, R31); locked limit   Pass. Streaming 173 mW, 7.12 mV; BIST
+          tightened to 1.09% at the streaming power          254 mW, 7.42 mV; limit 24 mV
    DR-13  Utilization by region (R07)                        Pass, north pin field at 52.9%
    DR-14  Bench run bist_stream                              Pass
    DR-15  Bench run commits                                  Pass
    DR-16  Bench runs bist (9,276 cycles) and bist_fault;     Pass. The unit simulation with an
           netlist BIST with a fault in one macro model       intra-word coupling fault is not kept
-   DR-17  Macro port scan test on the routed netlist (R28)   Pass, every functional pin both stuck-at
+   DR-17  Macro port scan test on the routed netlist (R31)   Pass, every functional pin both stuck-at
                                                              values, but weight A_MEN stuck at 1 shows
-                                                             only through accesses during shift, and
-                                                             for W0.5 not at all
+                                                             only through accesses during shift (all
+                                                             16 macros here, 15 in R28)
    DR-18  Bench run resets                                   Pass
    DR-19  Bench run frames                                   Pass
-   DR-20  Sign-off hold at fast, clock figures and hold      Pass. Offset 0.565 ns at fast, ratio 0.46;
-          buffer classes (R28)                               hold +0.113 ns
-   DR-21  Hold buffer classes (R26, R28)                     Open. 460 of the ECO stage's 731 hold
+   DR-20  Sign-off hold at fast, clock figures and hold      Pass with hold cells. Offset 0.498 ns at
+          buffer classes (R31)                               fast, ratio 0.41; hold +0.112 ns
+   DR-21  Hold buffer classes (R26, R31)                     Open. 241 of the ECO stage's 751 hold
                                                              buffers sit at basis data inputs
-   DR-22  Sign-off hold in ``shift``, scan shift on the      Pass. Hold +0.113 ns in ``shift`` at fast,
-          routed netlist (R28)                               16 chains shift without mismatch
+   DR-22  Sign-off hold in ``shift``, scan shift on the      Pass. Hold +0.112 ns in ``shift`` at fast,
+          routed netlist (R31)                               16 chains shift without mismatch
    ====== ================================================== ==========================================

@@ -119,7 +119,7 @@ Each clock has its own tree inside the block, from its north pin to every
 register. The macros' clock pins sit on early branches of the ``clk`` tree
 (specification, section 10). The insertion delays below, in ns, are
 the late arrivals from the pin, without OCV derates, on the routed layout
-with the parasitics of sign-off run R28 (``make excerpts``). Skew is the
+with the parasitics of sign-off run R31 (``make excerpts``). Skew is the
 spread of the arrivals over all registers of the clock.
 
 .. table:: Clock insertion delay
@@ -128,10 +128,10 @@ spread of the arrivals over all registers of the clock.
    Clock   Corner  Registers, mean (min to max) Register     Macros, mean Macro offset
                                                 skew
    ======= ======= ============================ ============ ============ ============
-   ``clk`` slow    2.921 (2.790 to 3.051)       0.261        1.679        1.241
-   ``clk`` fast    1.251 (1.171 to 1.318)       0.147        0.686        0.565
-   ``tck`` slow    0.923 (0.913 to 0.940)       0.027
-   ``tck`` fast    0.397 (0.392 to 0.404)       0.012
+   ``clk`` slow    2.909 (2.760 to 3.105)       0.345        1.686        1.224
+   ``clk`` fast    1.184 (1.116 to 1.263)       0.147        0.686        0.498
+   ``tck`` slow    0.768 (0.746 to 0.777)       0.031
+   ``tck`` fast    0.317 (0.306 to 0.322)       0.016
    ======= ======= ============================ ============ ============ ============
 
 The port budgets of section 5 count from the mean arrival at the block's
@@ -141,8 +141,8 @@ than the channelizer's and the synthesis bank's register clocks by the mean
 register insertion delay above, at both corners, or the chip's timing must
 be closed with the Liberty views or the SPEF, which include it. The same
 holds for ``tck`` against the chip's TAP. At the port registers the skew
-is smaller than over all registers: 0.114 ns at slow and 0.045 ns at fast
-on ``clk``, and 0.012 and 0.006 ns on ``tck`` (sign-off run R28, ``clocks``
+is smaller than over all registers: 0.188 ns at slow and 0.047 ns at fast
+on ``clk``, and 0.021 and 0.007 ns on ``tck`` (sign-off run R31, ``clocks``
 check).
 
 4. Supply
@@ -169,7 +169,7 @@ The block holds its static drop, from the taps inward, to 2% of the supply
 at 1.25 times its heavier load (specification, section 11). The chip's
 drop up to the taps adds to it and belongs to the chip's budget. The
 drops below are the project's own analysis of both loads (``make
-ir-both``) on the routed netlist of R28, with the six tap pins of
+ir-both``) on the routed netlist of R31, with the six tap pins of
 each rail as the only sources.
 
 .. table:: Static drop at 1.25 times each load
@@ -177,16 +177,16 @@ each rail as the only sources.
    ========== ========== ========= ========= ===========
    Load       Power      VDD       VSS       Limit
    ========== ========== ========= ========= ===========
-   Streaming  174.5 mW   7.30 mV   7.29 mV   24.0 mV (2%)
-   BIST       255.4 mW   7.60 mV   7.81 mV   24.0 mV (2%)
+   Streaming  173.0 mW   7.12 mV   5.67 mV   24.0 mV (2%)
+   BIST       253.9 mW   7.42 mV   6.08 mV   24.0 mV (2%)
    ========== ========== ========= ========= ===========
 
 Memory BIST on all 22 macros is the heavier load. The current that each tap
 pin carries with BIST running is listed below for one block, from the same
 analysis. When both copies run BIST together, as a chip-level memory test
-will, the chip's grid feeds two such sets of taps, 425.6 mA on each rail at
-the load and 532.0 mA at 1.25 times. The largest current of one tap pin is
-53.1 mA at 1.25 times, on the VSS pin of the middle column at the north
+will, the chip's grid feeds two such sets of taps, 423.1 mA on each rail at
+the load and 528.9 mA at 1.25 times. The largest current of one tap pin is
+49.3 mA at 1.25 times, on the VSS pin of the middle column at the south
 edge.
 
 .. table:: Tap current with BIST on all 22 macros, one block
@@ -194,19 +194,19 @@ edge.
    ====== ====== ============= =========== ======================
    Rail   Edge   Centre x (um) At the load At 1.25 times the load
    ====== ====== ============= =========== ======================
-   VDD    south  478.7          26.32 mA    32.90 mA
-   VDD    north  478.7          27.40 mA    34.25 mA
-   VDD    south  1,481.8        39.17 mA    48.96 mA
-   VDD    north  1,481.8        42.08 mA    52.60 mA
-   VDD    south  2,484.9        39.54 mA    49.43 mA
-   VDD    north  2,484.9        38.29 mA    47.87 mA
-   VSS    south  524.7          26.94 mA    33.68 mA
-   VSS    north  524.7          27.96 mA    34.95 mA
-   VSS    south  1,527.8        42.11 mA    52.63 mA
-   VSS    north  1,527.8        42.49 mA    53.11 mA
-   VSS    south  2,530.9        36.66 mA    45.82 mA
-   VSS    north  2,530.9        36.64 mA    45.80 mA
-   Sum                         212.80 mA   266.00 mA
+   VDD    south  478.7          29.21 mA    36.51 mA
+   VDD    north  478.7          30.30 mA    37.87 mA
+   VDD    south  1,481.8        37.20 mA    46.51 mA
+   VDD    north  1,481.8        39.03 mA    48.79 mA
+   VDD    south  2,484.9        38.37 mA    47.97 mA
+   VDD    north  2,484.9        37.43 mA    46.79 mA
+   VSS    south  524.7          29.96 mA    37.45 mA
+   VSS    north  524.7          30.96 mA    38.70 mA
+   VSS    south  1,527.8        39.44 mA    49.30 mA
+   VSS    north  1,527.8        39.01 mA    48.76 mA
+   VSS    south  2,530.9        36.04 mA    45.05 mA
+   VSS    north  2,530.9        36.14 mA    45.17 mA
+   Sum                         211.54 mA   264.43 mA
    ====== ====== ============= =========== ======================
 
 5. Timing at the ports
@@ -304,7 +304,7 @@ A run is started and read through the TAP as follows.
 2. Write 1 to BIST_CTRL. The run counts from that Update-DR.
 3. Poll BIST_STATUS until done (bit 2) is 1. The run takes at most
    10,000 ``clk`` cycles, and done was read 9,308 cycles after the
-   request on the routed netlist of R28 (``make checks``).
+   request on the routed netlist of R31 (``make checks``).
 4. Read BIST_STATUS (26 bits) and BIST_FAIL (15 bits).
 5. Write 0 to BIST_CTRL before the next run, which starts only on a rising
    request.
@@ -336,9 +336,9 @@ and BIST_FAIL 0x625A (valid, macro 17, address 90).
 
 The block is delivered without metal fill, and the sign-off command does
 not check density. The kit's density deck on the delivered GDS of the
-released layout (run R28, section 5) finds no layer over a maximum.
+released layout (run R31, section 4) finds no layer over a maximum.
 Metal1 to Metal4, Activ and TopMetal2 are below their global minimum, and
-Metal2, Metal3 and Metal4 are also below 25% in 26, 18 and 19 of the
+Metal2, Metal3 and Metal4 are also below 25% in 26, 22 and 24 of the
 800 um windows inside the block, down to 6.5% on Metal4 in release 1.2. The chip's
 fill must therefore add Metal2, Metal3 and Metal4 inside the block's
 outline, not only around it, and must bring TopMetal2, which is left to the
