@@ -106,11 +106,27 @@ than in the layout of section 1 and came under the repair's margin.
    ================================== =============== =============== ===============
 
 The last column meets the routing target and misses the hold buffer
-target of release 1.3 (fewer than 1,078) by 65. Its routed macro offset
-with the flow's own parasitics, 1.346 ns at slow, lies at the edge of the
-tree stage's window. It was not judged at sign-off, and the limit of 0.35
-ns was not tried on the other seeds, so it was not taken into release
-1.4.
+target of release 1.3 (fewer than 1,078) by 65. Its layout as a whole
+holds 1,424 hold buffers against 1,381 in section 1's, since the route
+stage's repair had already covered the output ports there. The sign-off
+command's timing checks alone, run on it after release 1.4 had been
+chosen, passed with +0.836 ns of setup at slow and +0.112 ns of hold at
+fast, worst of every mode. With that run's parasitics the clock figures
+are the following.
+
+.. code-block:: text
+
+   CLOCK clk  slow  registers  15637  insertion min 2.783 mean 2.923 max 3.109 ns  skew 0.326 ns
+   CLOCK clk  slow  macros        22  insertion min 1.518 mean 1.542 max 1.564 ns  offset 1.381 ns
+   CLOCK clk  slow  ports        257  farthest from the mean 0.186 ns  u_basis_mem.gen_macro[1].capture[5]$_DFF_P_
+   CLOCK clk  fast  macros        22  insertion min 0.619 mean 0.645 max 0.671 ns  offset 0.563 ns
+   CLOCKPOWER cells 2913 cell_power_mw 28.105 clock_power_mw 28.105 power_mw 178.711 share 15.7%
+
+The routed macro offset, 1.381 ns at slow, lies outside the tree stage's
+window of 1.25 +- 0.1 ns, which the tree stage met on its own estimate
+(1.335 ns) and the routed, extracted tree did not. That is a second
+target missed, and the limit of 0.35 ns was not tried on the other seeds,
+so this layout was not taken into release 1.4.
 
 3. Result
 =========
@@ -120,9 +136,9 @@ derated capacity) was missed by a corridor screen kept through placement
 (R27), by screens and fences lifted after global placement (R29, and
 section 1 here on the new tree) and by the wider seam alone (section 2).
 The wider seam with a looser tree limit met it at the default seed, at
-the cost of 1,143 ECO hold buffers, and is left on its branch for a
-sign-off run. Release 1.4 takes section 1's layout, with 1,431 edges and
+the cost of 1,143 ECO hold buffers and a routed macro offset of 1.381 ns,
+and is left on its branch. Release 1.4 takes section 1's layout, with 1,431 edges and
 4 short.
 
-Not run: sign-off, DRC and LVS on the wider seam's layouts, the limit of
-0.35 ns on any other placement, and placement seeds beyond 4.
+Not run: the rest of sign-off, DRC and LVS on the wider seam's layouts,
+the limit of 0.35 ns on any other placement, and placement seeds beyond 4.

@@ -145,5 +145,6 @@ The routing margin at the weight array is not met: the layout leaves 1,431
 edges over the derated capacity, under release 1.0's 2,382, but 4 short of
 tracks. The router's report of that route puts the edges without a free
 track at the A/B seam and in channel 2 (doc/congestion.png). The wider
-seam of R30 met it at the default seed and missed the hold buffer target,
-and was not signed off. No ATPG patterns for the logic are delivered.
+seam of R30 met it at the default seed and missed the hold buffer and
+macro offset targets; only sign-off's timing checks ran on it.
+No ATPG patterns for the logic are delivered.

@@ -109,8 +109,10 @@ Open, or met with a reservation:
   global placement (R29, R30; in release 1.4) and a seam of 9.6 um alone
   (R30). The wider seam with a register tree skew limit of 0.35 ns left
   no edge short of tracks at the default seed, but took 1,143 ECO hold
-  buffers against the aim of fewer than 1,078; it stands on branch `seam`
-  (commit 7d7878b) and was not signed off (R30). The figures move with
+  buffers against the aim of fewer than 1,078, and its routed macro
+  offset was 1.381 ns at slow, outside 1.25 +- 0.1 ns; it stands on
+  branch `seam` (commit 7d7878b), and only sign-off's timing checks ran on
+  it (R30). The figures move with
   the placement's seed (R29, R30).
 - The macro offset counts from the mean register, so the basis macros'
   data inputs, whose registers reach the clock early, still take 241 of
