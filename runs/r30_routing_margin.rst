@@ -45,16 +45,17 @@ the flow holds to half a period) and +0.111 ns of hold at fast, with 751
 hold buffers. The sign-off command's timing checks alone (``--only
 parasitics,corners,slack,clocks,electrical,power``) passed on this
 layout, with +0.666 ns of setup at slow (a chain end in capture; +0.811
-ns in ``func``) and +0.112 ns of hold at fast, worst of every mode. This layout became release 1.4 (R31).
+ns in ``func``) and +0.112 ns of hold at fast, worst of every mode. This
+layout became release 1.4 (R31).
 
 2. A seam of two macro gaps
 ===========================
 
 The gap between the A and B columns was set to 9.6 um (``ARRAY_SEAM``),
 taken from the A column's west side so that the B column's pins keep
-their place against the grid's stacks in the channels. The corridors to
-the basis rows' ends narrow by 4.8 um. The floorplan check's row rule
-followed. At the default seed the global route left 1,083 edges over the
+their place against the grid's stacks in the channels. The gaps
+between the basis rows' east ends and the array narrow by 4.8 um. The
+floorplan check's rule for the A and B macros of a row followed. At the default seed the global route left 1,083 edges over the
 derated capacity and 1 short of tracks.
 
 .. table:: Route stage's global route, edges over the derated capacity (short of tracks)
