@@ -126,8 +126,14 @@ are the following.
 The routed macro offset, 1.381 ns at slow, lies outside the tree stage's
 window of 1.25 +- 0.1 ns, which the tree stage met on its own estimate
 (1.335 ns) and the routed, extracted tree did not. That is a second
-target missed, and the limit of 0.35 ns was not tried on the other seeds,
-so this layout was not taken into release 1.4.
+target missed, so this layout was not taken into release 1.4.
+
+After the release run, the limit of 0.35 ns was tried where it had not
+bound. The flow of release 1.4 with it gave the same routed DEF (MD5
+``162f5546...``), and the wider seam with it gave the same tree stage
+report and the same global route at seeds 2 to 4 as with 0.3 ns (1,335,
+1,128 and 919 edges, none short). The looser limit therefore changed only
+the one tree that the old limit had bound.
 
 3. Result
 =========
@@ -142,4 +148,5 @@ and is left on its branch. Release 1.4 takes section 1's layout, with 1,431 edge
 4 short.
 
 Not run: the rest of sign-off, DRC and LVS on the wider seam's layouts,
-the limit of 0.35 ns on any other placement, and placement seeds beyond 4.
+the limit of 0.35 ns at seeds 2 to 4 of section 1's placement, and
+placement seeds beyond 4.
