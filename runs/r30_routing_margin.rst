@@ -135,6 +135,18 @@ report and the same global route at seeds 2 to 4 as with 0.3 ns (1,335,
 1,128 and 919 edges, none short). The looser limit therefore changed only
 the one tree that the old limit had bound.
 
+A last run on the wider seam at the default seed (branch ``seam``, commit
+004a10e) had the tree stage aim 0.06 ns below 1.25 ns, the rise from its
+estimate to the routed offset in R28 and R31, and add buffers until the
+offset lay within half a buffer step of that aim. The stage stopped at
+1.144 ns in place of 1.335 ns, and the routed offset with the flow's own
+parasitics was 1.148 ns. Global route left 1,108 edges over the derated
+capacity and none short, setup was +0.703 ns and hold +0.112 ns at the
+ECO stage, but the ECO stage put in 1,283 hold buffers, 544 of them at
+basis macro inputs, whose hold the lower offset takes away. On the
+wider seam the offset window and the hold buffer target pull against
+each other, and no offset met both in these runs.
+
 3. Result
 =========
 

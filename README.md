@@ -112,7 +112,9 @@ Open, or met with a reservation:
   buffers against the aim of fewer than 1,078, and its routed macro
   offset was 1.381 ns at slow, outside 1.25 +- 0.1 ns; it stands on
   branch `seam` (commit 7d7878b), and only sign-off's timing checks ran on
-  it (R30). The figures move with
+  it. Aiming the tree stage's offset lower on the same branch (004a10e)
+  kept the offset in its window but raised the ECO hold buffers to 1,283
+  (R30). The figures move with
   the placement's seed (R29, R30).
 - The macro offset counts from the mean register, so the basis macros'
   data inputs, whose registers reach the clock early, still take 241 of
