@@ -114,9 +114,14 @@ other runs, with no marker:
    PASS  drc          3 of 3 items passed, 8570 s
    pass deck: ran 862 KLayout rules; markers in .../signoff/drc_extra/drc
 
-On the layout of release 1.4, run in the working checkout whose DEF is
-this run's, the check was started beside the release run and had not
-ended when this record was written, so it has no verdict here.
+On the layout of release 1.4, run with ``-j 3`` in the working checkout
+whose DEF is this run's (MD5 ``162f5546...``), all six parts ended after
+2 hours 25 minutes beside the other runs, with no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8726 s
+   pass deck: ran 862 KLayout rules; markers in .../signoff/drc_extra/drc
 
 The kit's density deck, with the command of R12, ran on the routed GDS of
 the working checkout, whose DEF is this run's. It took 39 minutes beside
