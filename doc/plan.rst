@@ -578,9 +578,9 @@ derating.
 
 With the bays held, lane and controller logic moved into the weight pin
 channels instead and pushed the capture registers out of them. Each weight
-macro's 32 capture registers are therefore fenced in its half of its pin
-channel, the half next to its pin edge, and no other cell stands there
-while the fence holds.
+macro's 32 capture registers are therefore held in its half of its pin
+channel, the half next to its pin edge. Other cells may still be placed
+there, since the region binds only the registers.
 
 10. Clock tree
 ==============

@@ -56,8 +56,9 @@ foreach {west east y0 y1} [list 1 2 $array_y1 [$core yMax] 4 5 [$core yMin] $arr
 # Channel fences
 # With the bays screened, lanes and controller logic moved into the
 # weight channels instead and pushed the capture registers out to the
-# application strip. Each macro's capture registers are fenced in its
-# half of its channel, and nothing else may stand in a fence.
+# application strip. Each macro's capture registers are held in its
+# half of its channel. The region is inclusive, so other cells may still
+# stand there.
 set fences {}
 set halo [expr {round($MACRO_PIN_HALO * $dbu)}]
 dict for {key inst} $weight {

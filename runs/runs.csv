@@ -26,7 +26,7 @@ r26,d1c5709,signoff-partial,0.418,0.0,0.109,,0,5665391,117959,weight channel clo
 r27,1d3b49b,signoff-partial,0.614,0.0,0.113,3907,0,5665391,119437,buf_2 leaves and ECO setup margin 0.45 ns: clock power 28.5 mW (15.7%) and 2967 clock cells; ECO hold buffers 731; lane to controller path +0.59 ns; corridor density screen dropped after placement at -1.53 ns and a congestion stop of global routing
 r28,37df4ff,signoff,0.614,0.0,0.113,3907,0,5665391,119437,release 1.3: SIGNOFF PASS with nothing pending from a clean clone beside the lock; record 20 of 20; project checks and bad twins pass; CI 33 min beside the release run; clk skew 0.261 ns and port skew 0.114 ns at slow; clock power 28.5 mW; ECO hold buffers 731
 r29,c2fc08c,route,,,,1678,0,5665391,,bays east of B1 and B4 at 20% and capture registers fenced in their channels during global placement on the release 1.2 tree: 1678 edges over derated capacity (5 short) at seed 1 and 1103 to 1758 over seeds 1 to 4; flow setup +0.755 ns; not in release 1.3
-r30,3dd5b60,signoff-partial,0.811,0.0,0.112,1431,0,5665391,117912,R29's bay screens and capture fences on the release 1.3 tree: 1431 edges over derated capacity (4 short) at seed 1 and 1105 to 1620 (0 to 20 short) over seeds 1 to 4; sign-off timing subset passes; clk skew 0.345 ns and port skew 0.193 ns at slow; ECO hold buffers 751
+r30,3dd5b60,signoff-partial,0.666,0.0,0.112,1431,0,5665391,117912,R29's bay screens and capture fences on the release 1.3 tree: 1431 edges over derated capacity (4 short) at seed 1 and 1105 to 1620 (0 to 20 short) over seeds 1 to 4; sign-off timing subset passes; clk skew 0.345 ns and port skew 0.193 ns at slow; ECO hold buffers 751
 r30,7d7878b,signoff-partial,0.836,0.0,0.112,1214,0,5665391,117220,weight array seam of 9.6 um and tree skew limit 0.35 ns: 1214 edges over derated capacity (0 short) at seed 1; seam alone 919 to 1335 with 0 to 1 short over seeds 1 to 4; ECO hold buffers 1143 (target under 1078); sign-off timing subset passes at +0.836 ns; routed macro offset 1.381 ns at slow, outside its window
-r31,644e244,signoff,0.666,0.0,0.112,1431,0,5665391,117912,release 1.4: bay screens and capture fences in global placement; SIGNOFF PASS with nothing pending from a clean clone beside the lock; record 20 of 20; project checks and bad twins pass; CI 31 min beside the release run; clk skew 0.345 ns and port skew 0.188 ns at slow; clock power 27.8 mW; ECO hold buffers 751; extra DRC rules on the release 1.3 and 1.4 layouts: no marker
 r30,004a10e,eco,0.703,0.0,0.112,1108,0,5665391,117493,wider seam with the tree stage aiming the macro offset 0.06 ns low and stopping within half a buffer step: 1108 edges over derated capacity (0 short) at seed 1; routed offset 1.148 ns (flow parasitics); ECO hold buffers 1283 (544 at basis inputs); flow figures only
+r31,644e244,signoff,0.666,0.0,0.112,1431,0,5665391,117912,release 1.4: bay screens and capture fences in global placement; SIGNOFF PASS with nothing pending from a clean clone beside the lock; record 20 of 20; project checks and bad twins pass; CI 31 min beside the release run; clk skew 0.345 ns and port skew 0.188 ns at slow; clock power 27.8 mW; ECO hold buffers 751; extra DRC rules on the release 1.3 and 1.4 layouts: no marker

@@ -28,7 +28,8 @@ record checks among the 30, and every project check and bad twin and the
 hand-off check passed (runs/r31_release.rst,
 runs/r31_signoff_excerpt.txt). tb/pending holds one row, the project's
 own `routing-margin`, which no sign-off check reads. Later commits change
-only runs/, doc/, tb/pending, tools/README.rst and this file.
+only runs/, doc/, tb/pending, tools/README.rst, a comment in
+flow/place.tcl and this file.
 
 Release 1.4 has the frozen RTL and the clock tree stage of release 1.3.
 Its global placement holds the bays east of basis macros B1 and B4 to 20%
