@@ -244,10 +244,12 @@ proc clock_offset {corner} {
 # ======================================================================
 
 # A buffer ahead of the register tree delays every register alike, and
-# one ahead of the branch root delays the macros. The offset is brought
-# within its tolerance one buffer at a time.
-set low  [expr {$MACRO_CLOCK_OFFSET - $MACRO_CLOCK_TOLERANCE}]
-set high [expr {$MACRO_CLOCK_OFFSET + $MACRO_CLOCK_TOLERANCE}]
+# one ahead of the branch root delays the macros. Routing raises the
+# offset by about MACRO_CLOCK_ROUTING, so the stage's window lies that
+# much lower, and the offset is brought into it one buffer at a time.
+set aim  [expr {$MACRO_CLOCK_OFFSET - $MACRO_CLOCK_ROUTING}]
+set low  [expr {$aim - $MACRO_CLOCK_TOLERANCE}]
+set high [expr {$aim + $MACRO_CLOCK_TOLERANCE}]
 set macro_input [$macro_root findITerm A]
 for {set step 0} {$step < 8} {incr step} {
   set offset [clock_offset slow]

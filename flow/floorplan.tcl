@@ -136,15 +136,15 @@ place_sram [dict get $basis 4] $basis_east $core_y0  MX
 place_sram [dict get $basis 5] $corner_x   $core_y0  MX
 
 # Weight array. Rows 2p and 2p+1 face one channel, and the channel is
-# widened to keep every channel on whole rows. Back-to-back rows and the
-# A and B macros of a row stand a macro gap apart.
+# widened to keep every channel on whole rows. Back-to-back rows stand a
+# macro gap apart, and the A and B macros of a row a seam apart.
 set remainder [expr {fmod(2 * $weight_height + $CHANNEL_MIN, $ROW_HEIGHT)}]
 set channel [expr {$CHANNEL_MIN + ($remainder > 1e-6 ? $ROW_HEIGHT - $remainder : 0)}]
 set array_height [expr {8 * $weight_height + 4 * $channel + 3 * $MACRO_GAP_Y}]
 set array_x0 [snap [expr {$die_width * $ARRAY_WEST / $REFERENCE_WIDTH}] $core_x0 $SITE_WIDTH]
-# The A column takes the gap on its west side, so that the B column's
+# The A column takes the seam on its west side, so that the B column's
 # pins keep their place against the grid's stacks in the channels
-set array_x0 [expr {$array_x0 - $MACRO_GAP_X}]
+set array_x0 [expr {$array_x0 - $ARRAY_SEAM}]
 set array_y0 [expr {[snap [expr {($core_y0 + $core_y1 - $array_height) / 2 + $weight_height}] \
                       $core_y0 $ROW_HEIGHT] - $weight_height}]
 set row_y {}
@@ -153,9 +153,9 @@ for {set row 0} {$row < 8} {incr row} {
   lappend row_y $y
   set orient [expr {$row % 2 == 0 ? "MX" : "R0"}]
   place_sram [dict get $weight 0,$row] $array_x0 $y $orient
-  place_sram [dict get $weight 1,$row] [expr {$array_x0 + $weight_width + $MACRO_GAP_X}] $y $orient
+  place_sram [dict get $weight 1,$row] [expr {$array_x0 + $weight_width + $ARRAY_SEAM}] $y $orient
 }
-set array_x1 [expr {$array_x0 + 2 * $weight_width + $MACRO_GAP_X}]
+set array_x1 [expr {$array_x0 + 2 * $weight_width + $ARRAY_SEAM}]
 
 # ======================================================================
 # Rows and keep-outs

@@ -38,17 +38,17 @@ check_antennas -report_file $reports/6_2_antenna.rpt
 estimate_parasitics -global_routing
 report_stage $reports/6_2_grt_summary.rpt
 
-# Repair only what the routes broke, on incremental routes
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  global_route -start_incremental
-  repair_design -cap_margin $CAP_MARGIN
-  repair_timing -setup -setup_margin $SETUP_MARGIN
-  repair_timing -hold -hold_margin $HOLD_MARGIN
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/6_2_congestion_repair.rpt
-  estimate_parasitics -global_routing
-  report_stage $reports/6_2_grt_repaired.rpt
-}
+# Repair on the global routes in every run, so that the ECO stage takes
+# only what extraction changes. Run only when an endpoint had gone
+# negative, it left whole classes of hold endpoints to the ECO stage.
+global_route -start_incremental
+repair_design -cap_margin $CAP_MARGIN
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_2_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage $reports/6_2_grt_repaired.rpt
 report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew cap fanout} \
   -format full_clock_expanded > $reports/6_2_grt_setup.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 5 -fields {slew cap fanout} \

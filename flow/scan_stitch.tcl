@@ -169,8 +169,22 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
   foreach unit $strip {
     dict lappend groups [dict get $tree_of [lindex $unit 2 0]] $unit
   }
+
+  # Each serpentine starts and ends at its tree's north side, so the
+  # chain starts on the tree that reaches farthest north and ends on the
+  # next farthest, with the others between them. Taken in name order, 13
+  # chains ended on lane 1 in the south half of the band, and their
+  # scan_out wires crossed the weight array.
+  set reach {}
+  dict for {tree group} $groups {
+    lappend reach [list $tree [tcl::mathfunc::max {*}[lmap unit $group {lindex $unit 1}]]]
+  }
+  set trees [lmap entry [lsort -real -decreasing -index 1 $reach] {lindex $entry 0}]
+  if {[llength $trees] > 2} {
+    set trees [linsert [lreplace $trees 1 1] end [lindex $trees 1]]
+  }
   set order {}
-  foreach tree [lsort [dict keys $groups]] {
+  foreach tree $trees {
     set group [lsort -real -index 0 [dict get $groups $tree]]
     set columns 8
     set per_column [expr {int(ceil(double([llength $group]) / $columns))}]

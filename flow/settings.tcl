@@ -65,6 +65,11 @@ set MACRO_PIN_HALO   3.78
 set MACRO_GAP_X      4.8
 set MACRO_GAP_Y      3.78
 
+# Gap between the A and B columns of the weight array. Two macro gaps,
+# because the seam is the only path for vertical wires across the array
+# and one gap left it short of tracks at global route.
+set ARRAY_SEAM       9.6
+
 # Regions
 set STRIP_WIDTH       600.0
 set INPUT_EDGE_WIDTH  300.0
@@ -164,7 +169,11 @@ set MAX_REGION_UTILIZATION 0.80
 # register tree 17 to 43 levels deep.
 set CTS_CLUSTER_SIZE     8
 set CTS_CLUSTER_DIAMETER 100
-set CTS_MAX_SKEW         0.3
+
+# Skew limit of the register tree. At 0.3 ns the tree builder kept 0.29 ns
+# back for later additions at one placement, balanced the rest to 0.15 ns
+# and built three levels more, which delayed every register by 0.3 ns.
+set CTS_MAX_SKEW         0.35
 set CTS_BUFFERS          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set CTS_ROOT_BUFFER      sg13g2_buf_16
 set CTS_LEAF_BUFFER      sg13g2_buf_2
@@ -173,6 +182,9 @@ set CTS_LEAF_BUFFER      sg13g2_buf_2
 # SRAM data and mask hold at fast with the routed tree's derates
 set MACRO_CLOCK_OFFSET    1.25
 set MACRO_CLOCK_TOLERANCE 0.1
+# Rise of the offset from the tree stage's estimate to the routed,
+# extracted tree (0.060 ns in R28, 0.073 and 0.046 ns in R30 and R31)
+set MACRO_CLOCK_ROUTING   0.06
 set MACRO_CLOCK_BUFFER    sg13g2_buf_8
 set MACRO_CLOCK_PINS      {A_CLK A_BIST_CLK}
 

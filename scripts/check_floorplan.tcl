@@ -178,8 +178,8 @@ for {set element 0} {$element < 8} {incr element} {
   set want [expr {$element % 2 == 0 ? "north" : "south"}]
   check [expr {[pin_edge $orient_a] eq $want && [pin_edge $orient_b] eq $want}] \
     "weight row $element pins face $want"
-  check [expr {[near [lindex $box_a 1] [lindex $box_b 1]] && [near [lindex $box_b 0] [expr {[lindex $box_a 2] + $MACRO_GAP_X}]]}] \
-    "weight row $element: A and B side by side, a macro gap apart"
+  check [expr {[near [lindex $box_a 1] [lindex $box_b 1]] && [near [lindex $box_b 0] [expr {[lindex $box_a 2] + $ARRAY_SEAM}]]}] \
+    "weight row $element: A and B side by side, a seam apart"
   lappend rows [lindex $box_a 1] [lindex $box_a 3]
 }
 set array_x0 [lindex [dict get $weight 0,0] 1 0]
