@@ -17,32 +17,38 @@ set reports $::env(REPORTS_DIR)
 # Macro clock pins off the register tree
 # ======================================================================
 
-# The macro clock pins leave clk for a branch of their own, built after
-# the register tree, so that the tree builder does not balance the two.
+# The macro clock pins leave clk for branches of their own, one for the
+# basis macros and one for the weight macros, built after the register
+# tree, so that the tree builder does not balance them with it
 set clock_net [$block findNet clk]
-set macro_net [odb::dbNet_create $block clk_macro]
-$macro_net setSigType CLOCK
-foreach inst [$block getInsts] {
-  if {![$inst isBlock]} {
-    continue
-  }
-  foreach pin $MACRO_CLOCK_PINS {
-    set iterm [$inst findITerm $pin]
-    $iterm disconnect
-    $iterm connect $macro_net
-  }
-}
-
-# Branch root at the die centre, its input left open until the register
-# tree stands
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set macro_master [[ord::get_db] findMaster $MACRO_CLOCK_BUFFER]
-set macro_root [odb::dbInst_create $block $macro_master clk_macro_root]
-[$macro_root findITerm X] connect $macro_net
-$macro_root setLocation $centre_x $centre_y
-$macro_root setPlacementStatus PLACED
+set macro_kinds [dict create basis $BASIS_MASTER weight $WEIGHT_MASTER]
+set macro_roots [dict create]
+dict for {kind master} $macro_kinds {
+  set net [odb::dbNet_create $block clk_$kind]
+  $net setSigType CLOCK
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    foreach pin $MACRO_CLOCK_PINS {
+      set iterm [$inst findITerm $pin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+
+  # Branch root at the die centre, its input left open until the register
+  # tree stands
+  set root [odb::dbInst_create $block $macro_master clk_${kind}_root]
+  [$root findITerm X] connect $net
+  $root setLocation $centre_x $centre_y
+  $root setPlacementStatus PLACED
+  dict set macro_roots $kind $root
+}
 
 # ======================================================================
 # Weight channels
@@ -203,9 +209,11 @@ foreach iterm [$clock_net getITerms] {
 # Macro branch
 # ======================================================================
 
-# The branch hangs on the clock port beside the register root
-[$macro_root findITerm A] connect $clock_net
-clock_tree_synthesis -clk_nets clk_macro \
+# The branches hang on the clock port beside the register root
+dict for {kind root} $macro_roots {
+  [$root findITerm A] connect $clock_net
+}
+clock_tree_synthesis -clk_nets [lmap kind [dict keys $macro_roots] {string cat clk_ $kind}] \
   -buf_list $CTS_BUFFERS \
   -sink_clustering_size $CTS_CLUSTER_SIZE \
   -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
@@ -214,70 +222,40 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean of early and late rising arrival at a pin
-proc pin_latency {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text match early late]} {
-    error "no clk arrival at [get_full_name $pin]"
-  }
-  expr {($early + $late) / 2}
-}
-
-proc mean_latency {pins corner} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [pin_latency $pin $corner]}]
-  }
-  expr {$total / [llength $pins]}
-}
-
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-set macro_pins [get_pins -hierarchical */A_CLK]
-
-proc clock_offset {corner} {
-  expr {[mean_clock_arrival clk $corner] - [mean_latency $::macro_pins $corner]}
-}
 
 # ======================================================================
-# Macro offset
+# Macro offsets
 # ======================================================================
 
 # A buffer ahead of the register tree delays every register alike, and
-# one ahead of the branch root delays the macros. Routing raises the
-# offset by about MACRO_CLOCK_ROUTING, so the stage's window lies that
-# much lower, and the offset is brought into it one buffer at a time.
-set aim  [expr {$MACRO_CLOCK_OFFSET - $MACRO_CLOCK_ROUTING}]
-set low  [expr {$aim - $MACRO_CLOCK_TOLERANCE}]
-set high [expr {$aim + $MACRO_CLOCK_TOLERANCE}]
-set macro_input [$macro_root findITerm A]
-for {set step 0} {$step < 8} {incr step} {
-  set offset [clock_offset slow]
-  puts [format "cts: macro offset %.3f ns at slow" $offset]
-  if {$offset >= $low && $offset <= $high} {
+# one ahead of a branch root delays that branch's macros. Each offset is
+# brought into its window one buffer at a time, the registers first while
+# either offset is low. The extracted tree differs from this estimate by
+# up to 0.17 ns, which the ECO stage takes back in the same steps.
+proc offsets {} {
+  set offsets [dict create]
+  foreach kind {basis weight} {
+    dict set offsets $kind [macro_clock_offset $kind slow]
+    puts [format "cts: %s offset %.3f ns at slow" $kind [dict get $offsets $kind]]
+  }
+  return $offsets
+}
+for {set step 0} {$step < 12} {incr step} {
+  set branch [next_clock_delay [offsets]]
+  if {$branch eq ""} {
     break
   }
-  if {$offset < $low} {
-    set loads {}
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm getInst] ne $macro_root} {
-        lappend loads [get_pins [$iterm getName]]
-      }
-    }
-    set name clk_register_delay
-  } else {
-    set loads [get_pins [$macro_input getName]]
-    set name clk_macro_delay
-  }
-  insert_buffer -buffer_cell $MACRO_CLOCK_BUFFER -net clk -load_pins $loads \
-    -buffer_name $name -net_name ${name}_net
+  delay_clock_branch $branch clk_${branch}_delay${step}_
   detailed_placement
   estimate_parasitics -placement
 }
-set macro_offset(slow) [clock_offset slow]
-set macro_offset(fast) [clock_offset fast]
-if {$macro_offset(slow) < $low || $macro_offset(slow) > $high} {
-  error [format "macro offset %.3f ns at slow, outside %.2f to %.2f" $macro_offset(slow) $low $high]
+dict for {kind offset} [offsets] {
+  lassign [macro_clock_window $kind] low high
+  if {$offset < $low || $offset > $high} {
+    error [format "%s offset %.3f ns at slow, outside %.2f to %.2f" $kind $offset $low $high]
+  }
 }
 
 # ======================================================================
@@ -362,10 +340,12 @@ report_stage $reports/6_1_cts_summary.rpt
 set report [open $reports/6_1_cts_summary.rpt a]
 foreach corner {slow fast} {
   set registers [mean_clock_arrival clk $corner]
-  set macros [mean_latency $macro_pins $corner]
   puts $report [format "%-22s %10.3f ns" "register latency, $corner" $registers]
-  puts $report [format "%-22s %10.3f ns" "macro latency, $corner" $macros]
-  puts $report [format "%-22s %10.3f ns" "macro offset, $corner" [expr {$registers - $macros}]]
+  foreach kind {basis weight} {
+    set macros [mean_latency [macro_clock_pins $kind] $corner]
+    puts $report [format "%-22s %10.3f ns" "$kind latency, $corner" $macros]
+    puts $report [format "%-22s %10.3f ns" "$kind offset, $corner" [expr {$registers - $macros}]]
+  }
 }
 lassign [buffer_tree [$block findNet $SCAN_ENABLE_PORT]] buffers fanout
 puts $report [format "%-22s %10d buffers, fanout up to %d" "scan_en tree" $buffers $fanout]

@@ -64,6 +64,31 @@ proc cell_states {} {
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
+
+# Macro offsets on the extracted tree, which lie up to 0.17 ns either side
+# of the tree stage's estimate. They are brought back into their windows
+# by whole buffer steps at the die centre, as in the tree stage, before
+# hold is repaired against them.
+set offsets [dict create]
+foreach kind {basis weight} {
+  dict set offsets $kind [macro_clock_offset $kind slow]
+}
+for {set step 0} {$step < 6} {incr step} {
+  puts "eco: offsets at slow $offsets"
+  set branch [next_clock_delay $offsets]
+  if {$branch eq ""} {
+    break
+  }
+  delay_clock_branch $branch clk_${branch}_trim${step}_
+  dict for {kind offset} $offsets {
+    if {$branch eq "register"} {
+      dict set offsets $kind [expr {$offset + $MACRO_CLOCK_STEP}]
+    } elseif {$branch eq $kind} {
+      dict set offsets $kind [expr {$offset - $MACRO_CLOCK_STEP}]
+    }
+  }
+}
+
 repair_design -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN

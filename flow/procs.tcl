@@ -170,3 +170,84 @@ proc read_corner_parasitics {prefix} {
     read_spef -corner $corner ${prefix}_$corner.spef
   }
 }
+
+# Mean of early and late rising arrival of clk at a pin
+proc pin_latency {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text match early late]} {
+    error "no clk arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc mean_latency {pins corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_latency $pin $corner]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# Clock pins of the basis or weight macros
+proc macro_clock_pins {kind} {
+  set master [dict get [list basis $::BASIS_MASTER weight $::WEIGHT_MASTER] $kind]
+  get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master"] -filter "name == A_CLK"
+}
+
+# Mean register arrival less the mean arrival at one kind of macro, and
+# the window that the flow holds it in at slow
+proc macro_clock_offset {kind corner} {
+  expr {[mean_clock_arrival clk $corner] - [mean_latency [macro_clock_pins $kind] $corner]}
+}
+
+proc macro_clock_window {kind} {
+  set aim [dict get [list basis $::BASIS_CLOCK_OFFSET weight $::WEIGHT_CLOCK_OFFSET] $kind]
+  list [expr {$aim - $::MACRO_CLOCK_TOLERANCE}] [expr {$aim + $::MACRO_CLOCK_TOLERANCE}]
+}
+
+# Which branch takes the next buffer, given the offsets at slow: the
+# register tree while either offset is low, else a branch that is high.
+# Empty once both offsets lie in their windows.
+proc next_clock_delay {offsets} {
+  set high_kinds {}
+  dict for {kind offset} $offsets {
+    lassign [macro_clock_window $kind] low high
+    if {$offset < $low} {
+      return register
+    }
+    if {$offset > $high} {
+      lappend high_kinds $kind
+    }
+  }
+  lindex $high_kinds 0
+}
+
+# One buffer where a branch leaves the clock port's net, for the register
+# tree or for the basis or weight macros, beside the branch's first cell
+# at the die centre. NAME must be a prefix that no other cell has.
+proc delay_clock_branch {branch name} {
+  set block [ord::get_db_block]
+  set loads {}
+  set first ""
+  foreach iterm [[$block findNet clk] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set on_macro_branch [regexp {^clk_(basis|weight)_} [$inst getName]]
+    if {$branch eq "register" ? !$on_macro_branch : [string match clk_${branch}_* [$inst getName]]} {
+      lappend loads [get_pins [$iterm getName]]
+      set first $inst
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "no $branch branch on clk"
+  }
+  insert_buffer -buffer_cell $::MACRO_CLOCK_BUFFER -net clk -load_pins $loads \
+    -buffer_name $name -net_name ${name}net
+  foreach inst [$block getInsts] {
+    if {[string match $name* [$inst getName]]} {
+      $inst setLocation {*}[$first getLocation]
+    }
+  }
+}

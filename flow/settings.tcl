@@ -179,12 +179,15 @@ set CTS_ROOT_BUFFER      sg13g2_buf_16
 set CTS_LEAF_BUFFER      sg13g2_buf_2
 
 # Macro clock pins ahead of the registers at the slow corner, from the
-# SRAM data and mask hold at fast with the routed tree's derates
-set MACRO_CLOCK_OFFSET    1.25
+# SRAM data and mask hold at fast with the routed tree's derates. The
+# registers that drive the basis macros reach the clock early, so those
+# macros take a larger offset.
+set BASIS_CLOCK_OFFSET    1.45
+set WEIGHT_CLOCK_OFFSET   1.25
 set MACRO_CLOCK_TOLERANCE 0.1
-# Rise of the offset from the tree stage's estimate to the routed,
-# extracted tree (0.060 ns in R28, 0.073 and 0.046 ns in R30 and R31)
-set MACRO_CLOCK_ROUTING   0.06
+# Delay of one sg13g2_buf_8 ahead of a branch root at slow, 0.093 to
+# 0.096 ns in the tree stage
+set MACRO_CLOCK_STEP      0.095
 set MACRO_CLOCK_BUFFER    sg13g2_buf_8
 set MACRO_CLOCK_PINS      {A_CLK A_BIST_CLK}
 

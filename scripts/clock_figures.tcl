@@ -92,6 +92,12 @@ foreach clock {clk tck} {
     lassign [spread [arrivals $macro_pins clk]] macro_low macro_mean macro_high
     puts [format "CLOCK %-4s %-5s macros    %6d  insertion min %.3f mean %.3f max %.3f ns  offset %.3f ns" \
       $clock $corner [llength $macro_pins] $macro_low $macro_mean $macro_high [expr {$mean - $macro_mean}]]
+    foreach {kind master} [list basis $BASIS_MASTER weight $WEIGHT_MASTER] {
+      set kind_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master"] -filter "name == A_CLK"]
+      lassign [spread [arrivals $kind_pins clk]] kind_low kind_mean kind_high
+      puts [format "CLOCK %-4s %-5s %-9s %6d  insertion min %.3f mean %.3f max %.3f ns  offset %.3f ns" \
+        $clock $corner $kind [llength $kind_pins] $kind_low $kind_mean $kind_high [expr {$mean - $kind_mean}]]
+    }
   }
 
   # Registers on port paths, as far from the mean as they stand
