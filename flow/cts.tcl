@@ -231,9 +231,10 @@ set ::clock_tree_built 1
 
 # A buffer ahead of the register tree delays every register alike, and
 # one ahead of a branch root delays that branch's macros. Each offset is
-# brought into its window one buffer at a time, the registers first while
-# either offset is low. The extracted tree differs from this estimate by
-# up to 0.17 ns, which the ECO stage takes back in the same steps.
+# brought within half a step of its aim one buffer at a time, the
+# registers first while either offset is low. The extracted tree differs
+# from this estimate by up to 0.17 ns, which the ECO stage takes back in
+# the same steps.
 proc offsets {} {
   set offsets [dict create]
   foreach kind {basis weight} {

@@ -66,9 +66,10 @@ set before [cell_states]
 global_route -start_incremental
 
 # Macro offsets on the extracted tree, which lie up to 0.17 ns either side
-# of the tree stage's estimate. They are brought back into their windows
-# by whole buffer steps at the die centre, as in the tree stage, before
-# hold is repaired against them.
+# of the tree stage's estimate. They are brought back within half a step
+# of their aims by whole buffer steps at the die centre, as in the tree
+# stage, before hold is repaired against them. The effect of each step is
+# taken from MACRO_CLOCK_STEP, since the new nets have no extracted wires.
 set offsets [dict create]
 foreach kind {basis weight} {
   dict set offsets $kind [macro_clock_offset $kind slow]

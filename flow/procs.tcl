@@ -206,16 +206,19 @@ proc macro_clock_window {kind} {
 }
 
 # Which branch takes the next buffer, given the offsets at slow: the
-# register tree while either offset is low, else a branch that is high.
-# Empty once both offsets lie in their windows.
+# register tree while either offset lies more than half a step below its
+# aim, else a branch more than half a step above. Empty once both lie
+# within half a step, which whole steps always reach.
 proc next_clock_delay {offsets} {
+  set band [expr {$::MACRO_CLOCK_STEP / 2 + 0.005}]
   set high_kinds {}
   dict for {kind offset} $offsets {
     lassign [macro_clock_window $kind] low high
-    if {$offset < $low} {
+    set aim [expr {($low + $high) / 2}]
+    if {$offset < $aim - $band} {
       return register
     }
-    if {$offset > $high} {
+    if {$offset > $aim + $band} {
       lappend high_kinds $kind
     }
   }

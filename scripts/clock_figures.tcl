@@ -34,24 +34,29 @@ set_propagated_clock [all_clocks]
 # ======================================================================
 
 # Late arrival of the rising transition at a clock pin, less the time of
-# the clock edge that causes it, in ns. Every register here takes the
-# rising transition at its pin, and one behind an inverter gets it from
-# the clock's fall, half a period on.
-proc late_arrival {pin clock} {
+# the clock edge that causes it, in ns, or its midway arrival between
+# early and late. Every register here takes the rising transition at its
+# pin, and one behind an inverter gets it from the clock's fall, half a
+# period on.
+proc clock_arrival {pin clock {which late}} {
   with_output_to_variable text {report_arrival -digits 6 $pin}
   set number {[0-9]+\.[0-9]+}
-  if {[regexp "\\($clock \\^\\) r $number:($number)" $text match late]} {
-    return $late
-  }
-  if {[regexp "\\($clock v\\) r $number:($number)" $text match late]} {
-    return [expr {$late - [get_property [get_clocks $clock] period] / 2.0}]
+  foreach {edge shift} [list {\^} 0.0 v [expr {[get_property [get_clocks $clock] period] / 2.0}]] {
+    if {[regexp "\\($clock $edge\\) r ($number):($number)" $text match early late]} {
+      set time [expr {$which eq "late" ? $late : ($early + $late) / 2.0}]
+      return [expr {$time - $shift}]
+    }
   }
   puts "CLOCK FAIL: no $clock arrival at [get_full_name $pin]: $text"
   exit 1
 }
 
-proc arrivals {pins clock} {
-  lmap pin $pins {late_arrival $pin $clock}
+proc late_arrival {pin clock} {
+  clock_arrival $pin $clock late
+}
+
+proc arrivals {pins clock {which late}} {
+  lmap pin $pins {clock_arrival $pin $clock $which}
 }
 
 proc spread {values} {
@@ -88,15 +93,20 @@ foreach clock {clk tck} {
   lassign [spread $registers] low mean high
   puts [format "CLOCK %-4s %-5s registers %6d  insertion min %.3f mean %.3f max %.3f ns  skew %.3f ns" \
     $clock $corner [llength $registers] $low $mean $high [expr {$high - $low}]]
+  # The offsets count between midway arrivals, as the tree stage and the
+  # port budgets count them. The late figures are 5% higher.
   if {$clock eq "clk"} {
-    lassign [spread [arrivals $macro_pins clk]] macro_low macro_mean macro_high
-    puts [format "CLOCK %-4s %-5s macros    %6d  insertion min %.3f mean %.3f max %.3f ns  offset %.3f ns" \
-      $clock $corner [llength $macro_pins] $macro_low $macro_mean $macro_high [expr {$mean - $macro_mean}]]
+    lassign [spread [arrivals $pins clk midway]] - register_midway -
+    set groups [list macros $macro_pins]
     foreach {kind master} [list basis $BASIS_MASTER weight $WEIGHT_MASTER] {
-      set kind_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master"] -filter "name == A_CLK"]
-      lassign [spread [arrivals $kind_pins clk]] kind_low kind_mean kind_high
-      puts [format "CLOCK %-4s %-5s %-9s %6d  insertion min %.3f mean %.3f max %.3f ns  offset %.3f ns" \
-        $clock $corner $kind [llength $kind_pins] $kind_low $kind_mean $kind_high [expr {$mean - $kind_mean}]]
+      lappend groups $kind [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master"] -filter "name == A_CLK"]
+    }
+    foreach {kind group} $groups {
+      lassign [spread [arrivals $group clk]] group_low group_mean group_high
+      lassign [spread [arrivals $group clk midway]] - group_midway -
+      puts [format "CLOCK %-4s %-5s %-9s %6d  insertion min %.3f mean %.3f max %.3f ns  offset %.3f ns midway, %.3f ns late" \
+        $clock $corner $kind [llength $group] $group_low $group_mean $group_high \
+        [expr {$register_midway - $group_midway}] [expr {$mean - $group_mean}]]
     }
   }
 
