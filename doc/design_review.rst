@@ -207,7 +207,62 @@ the old register branch, which was corrected. The offset of 1.0 ns had
 itself failed once the channel registers were balanced (R26): 801 of the
 ECO stage's hold buffers went to macro data inputs.
 
-4. Results
+4. Review of the release 1.5 change
+===================================
+
+Release 1.5 widens the seam of the weight array, reorders the scan chains
+within their strips and gives the basis and weight macros clock branches
+of their own (plan, sections 8.2, 9.3 and 10.2). The table below gives the
+failing cases that led to the change, DR-23 and DR-24, and the findings of
+a review of it by a reviewer who had no part in it and had the
+requirements, the plan and the change, DR-25 and DR-26.
+
+.. table:: Review of the release 1.5 change
+
+   ===== ======== ================================== ================================== ==================================
+   ID    Severity Failing case                       Fix                                Covered by
+   ===== ======== ================================== ================================== ==================================
+   DR-23 Medium   The 4.8 um seam between the A and  The seam is 9.6 um, and the A      Floorplan check (a seam apart) and
+                  B columns is the only path for     column stands 4.8 um further west. global route at three seeds, no
+                  vertical wires across the array.   Each chain ends on the tree that   edge short of tracks.
+                  It has a derated capacity of 11    reaches next farthest north, so
+                  tracks and carried 11 to 19, 4     that no chain end wire crosses the
+                  edges short at global route (R30,  array (DR-24).
+                  R31).
+
+   DR-24 Medium   Chains took their clock trees in   The serpentines run from the tree  Chain listing of each run: every
+                  name order, so 13 ended on lane 1  that reaches farthest north to the chain ends within 350 um of the
+                  in the south of the band. Their    next farthest.                     north edge. The project's chain
+                  ``scan_out`` wires crossed the                                        check and the scan shift on the
+                  array and the west corners, and                                       routed netlist.
+                  one was the worst setup path of
+                  release 1.4.
+
+   DR-25 Medium   The offsets were held at slow      Least offsets at fast of 0.54 ns   The tree and ECO stages fail when
+                  only, and hold binds at fast. The  (basis) and 0.49 ns (weight), from an offset is outside its tolerance
+                  extracted offsets at fast are      the fast hold figures. Aims of     at slow or under its least offset
+                  0.387 to 0.407 of those at slow,   1.50 and 1.35 ns. No step may take at fast, and a run with a raised
+                  not 0.45 to 0.48, so a weight      an offset under its least at fast. least offset must fail.
+                  offset of 1.15 ns gives 0.45 ns
+                  at fast, 0.03 to 0.04 ns short on
+                  every weight data and mask pin.
+
+   DR-26 Medium   The clock figures took late        The figures give the offsets       The clock figures of the release
+                  arrivals, 5% above the midway      between midway arrivals, and the   run against the ECO stage's own
+                  ones that the tree stage and the   late ones beside them. The         measure.
+                  port budgets count, so a basis     integration notes name the
+                  offset of 1.487 ns printed as      arrivals they give.
+                  1.561 ns, outside its window.
+   ===== ======== ================================== ================================== ==================================
+
+The reviewer found no fault in the seam's site grid, well and buried-layer
+spacing, halos, supply stripes or vertical budget, in the chain lengths,
+lockup latches and synchronizer pairs after the reorder, in the input
+setup, read path and capture hold at the new basis aim, in the
+convergence of either stage's offset loop, or in a register step at the
+ECO stage, which moves the port budgets' reference with every register.
+
+5. Results
 ==========
 
 The test or run that covers each finding, and its result so far, are

@@ -448,6 +448,15 @@ different trees. Each synchronizer is stitched as one unit on one tree, its
 first stage feeding the next stage's scan input, so that no lockup latch or
 chain end follows a first stage.
 
+The chains take 16 strips of the die from west to east, each with an equal
+share of the flops. Within a strip, the flops of each clock tree are
+stitched in a serpentine over eight columns that starts and ends at the
+tree's north side, so that a chain changes tree, and takes a lockup latch,
+once for each tree. The chain starts on the tree that reaches farthest
+north and ends on the next farthest, so that both chain ends lie near the
+north pin field. In name order, 13 chains ended on lane 1 in the south half
+of the solver band, and their ``scan_out`` wires crossed the weight array.
+
 Each chain ends in an AND gate with ``test_mode`` ahead of its ``scan_out``
 pin. The last flop of a chain may have no reset, so in mission mode the scan
 outputs are held low from reset instead of following it.
@@ -513,8 +522,12 @@ Metal1 to Metal4 blockages.
 9.3 Weight array
 ----------------
 
-Row e of the array holds A(e) and B(e) side by side, 833 um wide, and the
-rows are numbered from the south. Rows 2p (MX) and 2p+1 (R0) face pin
+Row e of the array holds A(e) and B(e) side by side, 838 um wide, and the
+rows are numbered from the south. A(e) and B(e) stand 9.6 um apart. This
+seam is the only path for vertical wires across the array, since the
+macros block Metal1 to Metal4, and at 4.8 um it was short of tracks at
+global route (runs, R30). The A column stands 4.8 um further west for it,
+so that the B column's pins keep their place against the grid. Rows 2p (MX) and 2p+1 (R0) face pin
 channel p, which is about 70 um high and opens east. Back-to-back rows carry no
 halo and stand 10 um apart. The vertical budget is listed below.
 
@@ -590,8 +603,9 @@ there, since the region binds only the registers.
 
 ``clk`` enters in the north pin field and runs to a root buffer near the die
 centre. Separate branches from the root feed the solver band, the weight
-array and the application strip, and the macro clock pins hang on early
-branches of their own (section 10.2). The port registers of stages 1 and 8
+array and the application strip, and the macro clock pins hang on two early
+branches of their own, one for the basis macros and one for the weight
+macros (section 10.2). The port registers of stages 1 and 8
 are balanced to the mean arrival of the tree, which is the reference of the
 port budgets in section 12.1. No clock buffer drives more than 8 loads,
 the fanout limit of the kit's Liberty.
@@ -644,16 +658,49 @@ The register branch L is taken from the routed tree, whose split lies at
 the clock port, so its derates count in full. For data and mask of the
 512x64, the worst inputs, this gives
 D >= (1.05 + 0.05 - 0.285 + 0.29 + 0.10) / 1.05 = 1.15 ns at slow and
-D >= (0.41 + 0.05 - 0.12 + 0.125 + 0.10) / 1.05 = 0.54 ns at fast. The kit's
-buffer delays at fast are 0.45 to 0.48 of those at slow, so the fast figure
-binds, at 1.12 to 1.20 ns at slow. The offset is set to 1.25 ns at slow,
-within 0.1 ns. The routed tree of R26 gave 1.24 ns at slow and 0.57 ns at
-fast, a ratio of 0.46.
+D >= (0.41 + 0.05 - 0.12 + 0.125 + 0.10) / 1.05 = 0.54 ns at fast. For the
+256x32 the same sum gives 0.49 ns at fast. The kit's buffer delays at fast
+are 0.45 to 0.48 of those at slow, but on the extracted trees of R31 and
+R32 the offsets at fast were only 0.39 to 0.41 of those at slow, since the
+branches differ in wire as well as in cells. The fast figures therefore
+bind, at 1.32 to 1.38 ns at slow for the 512x64 and 1.20 to 1.26 ns for
+the 256x32.
 
 The offset counts from the mean of all registers, while the registers that
-drive a macro can reach the clock earlier than the mean, and the SRAM hold
-grows with the clock slew at the macro pin. Hold cells beside the macros
-cover those pins, 199 basis data pins and 38 weight pins in R26.
+drive the basis macros reach the clock up to 0.17 ns earlier than the mean
+at slow, and their data pins fell 0.03 to 0.12 ns short at fast with a
+common offset of 1.25 ns (review DR-21). The macro clock pins therefore hang
+on two branches with offsets of their own, listed below. The aims lie
+0.09 ns (weight) and 0.12 ns (basis, for the early registers) above the
+slow figures at the lowest ratio, and the least offset at fast is the hold
+figure above.
+
+.. table:: Macro clock offsets
+
+   ============== ======== ============= ========== =================
+   Branch         Macros   Aim at slow   Tolerance  Least at fast
+   ============== ======== ============= ========== =================
+   Basis          6        1.50 ns       0.1 ns     0.54 ns
+   Weight         16       1.35 ns       0.1 ns     0.49 ns
+   ============== ======== ============= ========== =================
+
+An offset is the mean midway arrival at the registers less the mean midway
+arrival at the branch's macro clock pins, where the midway arrival lies
+between the early and the late one and equals the arrival without the
+derates. The port budgets count from the same midway mean. Late arrivals,
+which the clock figures of releases 1.0 to 1.4 used, give offsets 5%
+higher.
+
+The offsets are set one buffer at a time, a buffer ahead of the register
+tree raising both and one ahead of a branch root lowering that branch's.
+One ``sg13g2_buf_8`` there is about 0.095 ns at slow and 0.043 ns at
+fast. Each offset is brought within half a step of its aim at slow, and no
+step may take it under its least offset at fast. The tree stage does so on
+estimated wires. The extracted tree differs by up to 0.17 ns, so the ECO
+stage measures the offsets again on the extracted wires and adds whole
+steps at the die centre before it repairs hold. Both stages fail when an
+offset ends outside its tolerance at slow or under its least offset at
+fast. Hold cells beside the macros cover the pins that still fall short.
 
 An offset of 1.0 ns, the aim of the first layouts, met the data and mask
 holds only while the channel registers reached the clock 0.3 ns after the
@@ -663,7 +710,8 @@ inputs (runs, R26).
 
 The macro inputs lose 0.95 D of their setup window. Launched from a register
 at slow, against the largest SRAM setup at small slews (0.46 ns, on
-``A_MEN``), they keep about 5.1 ns for wire and buffering.
+``A_MEN``), they keep about 5.0 ns for wire and buffering at the weight
+macros and 4.9 ns at the basis macros.
 
 The read path gains the offset. The table below gives the slack at slow of a
 macro output captured at the pin edge, with the macros' clock-to-output of
@@ -680,7 +728,7 @@ derate on it and 0.2 ns of register setup.
    Register setup                            0.20 ns     0.20 ns
    Branch derates, 0.10 L                    0.29 ns     0.29 ns
    Slack without offset                      0.23 ns     1.58 ns
-   Slack with the offset, plus 1.05 D        1.54 ns     2.90 ns
+   Slack with the offset, plus 1.05 D        1.81 ns     3.00 ns
    ========================================= =========== ===========
 
 At fast, the macros' clock-to-output of at least 1.84 ns covers the offset

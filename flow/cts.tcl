@@ -231,20 +231,15 @@ set ::clock_tree_built 1
 
 # A buffer ahead of the register tree delays every register alike, and
 # one ahead of a branch root delays that branch's macros. Each offset is
-# brought within half a step of its aim one buffer at a time, the
-# registers first while either offset is low. The extracted tree differs
+# brought within half a step of its aim at slow, and kept at or above its
+# hold need at fast, one buffer at a time, the registers first while
+# either offset is low. The extracted tree differs
 # from this estimate by up to 0.17 ns, which the ECO stage takes back in
 # the same steps.
-proc offsets {} {
-  set offsets [dict create]
-  foreach kind {basis weight} {
-    dict set offsets $kind [macro_clock_offset $kind slow]
-    puts [format "cts: %s offset %.3f ns at slow" $kind [dict get $offsets $kind]]
-  }
-  return $offsets
-}
 for {set step 0} {$step < 12} {incr step} {
-  set branch [next_clock_delay [offsets]]
+  set offsets [macro_clock_offsets]
+  puts "cts: offsets $offsets"
+  set branch [next_clock_delay $offsets]
   if {$branch eq ""} {
     break
   }
@@ -252,12 +247,7 @@ for {set step 0} {$step < 12} {incr step} {
   detailed_placement
   estimate_parasitics -placement
 }
-dict for {kind offset} [offsets] {
-  lassign [macro_clock_window $kind] low high
-  if {$offset < $low || $offset > $high} {
-    error [format "%s offset %.3f ns at slow, outside %.2f to %.2f" $kind $offset $low $high]
-  }
-}
+check_macro_offsets [macro_clock_offsets] cts
 
 # ======================================================================
 # Repair

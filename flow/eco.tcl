@@ -70,24 +70,15 @@ global_route -start_incremental
 # of their aims by whole buffer steps at the die centre, as in the tree
 # stage, before hold is repaired against them. The effect of each step is
 # taken from MACRO_CLOCK_STEP, since the new nets have no extracted wires.
-set offsets [dict create]
-foreach kind {basis weight} {
-  dict set offsets $kind [macro_clock_offset $kind slow]
-}
+set offsets [macro_clock_offsets]
 for {set step 0} {$step < 6} {incr step} {
-  puts "eco: offsets at slow $offsets"
+  puts "eco: offsets $offsets"
   set branch [next_clock_delay $offsets]
   if {$branch eq ""} {
     break
   }
   delay_clock_branch $branch clk_${branch}_trim${step}_
-  dict for {kind offset} $offsets {
-    if {$branch eq "register"} {
-      dict set offsets $kind [expr {$offset + $MACRO_CLOCK_STEP}]
-    } elseif {$branch eq $kind} {
-      dict set offsets $kind [expr {$offset - $MACRO_CLOCK_STEP}]
-    }
-  }
+  set offsets [step_offsets $offsets $branch]
 }
 
 repair_design -cap_margin $CAP_MARGIN
@@ -143,6 +134,7 @@ report_stage $reports/6_4_eco_summary.rpt
 set report [open $reports/6_4_eco_summary.rpt a]
 puts $report "violations: [violations]"
 close $report
+check_macro_offsets [macro_clock_offsets] eco
 report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew cap fanout} \
   -format full_clock_expanded > $reports/6_4_eco_setup.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 5 -fields {slew cap fanout} \

@@ -194,8 +194,9 @@ proc macro_clock_pins {kind} {
   get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master"] -filter "name == A_CLK"
 }
 
-# Mean register arrival less the mean arrival at one kind of macro, and
-# the window that the flow holds it in at slow
+# Mean register arrival less the mean arrival at one kind of macro, the
+# window that the flow holds it in at slow, and the least offset that its
+# data and mask hold needs at fast
 proc macro_clock_offset {kind corner} {
   expr {[mean_clock_arrival clk $corner] - [mean_latency [macro_clock_pins $kind] $corner]}
 }
@@ -205,24 +206,66 @@ proc macro_clock_window {kind} {
   list [expr {$aim - $::MACRO_CLOCK_TOLERANCE}] [expr {$aim + $::MACRO_CLOCK_TOLERANCE}]
 }
 
-# Which branch takes the next buffer, given the offsets at slow: the
-# register tree while either offset lies more than half a step below its
-# aim, else a branch more than half a step above. Empty once both lie
-# within half a step, which whole steps always reach.
+proc macro_hold_offset {kind} {
+  dict get [list basis $::BASIS_HOLD_OFFSET weight $::WEIGHT_HOLD_OFFSET] $kind
+}
+
+# Offsets of both kinds at both corners, as {kind {slow fast}}
+proc macro_clock_offsets {} {
+  set offsets [dict create]
+  foreach kind {basis weight} {
+    dict set offsets $kind [list [macro_clock_offset $kind slow] [macro_clock_offset $kind fast]]
+  }
+  return $offsets
+}
+
+# Fails when an offset lies outside its window at slow or under its hold
+# need at fast
+proc check_macro_offsets {offsets stage} {
+  dict for {kind pair} $offsets {
+    lassign $pair slow fast
+    lassign [macro_clock_window $kind] low high
+    puts [format "%s: %s offset %.3f ns at slow, %.3f ns at fast" $stage $kind $slow $fast]
+    if {$slow < $low || $slow > $high} {
+      error [format "%s offset %.3f ns at slow, outside %.2f to %.2f" $kind $slow $low $high]
+    }
+    if {$fast < [macro_hold_offset $kind]} {
+      error [format "%s offset %.3f ns at fast, under the %.2f ns that hold needs" $kind $fast [macro_hold_offset $kind]]
+    }
+  }
+}
+
+# Which branch takes the next buffer, given the offsets: the register
+# tree while either offset lies more than half a step below its aim at
+# slow or under its hold need at fast, else a branch more than half a step
+# above its aim that keeps its need after the step. Empty once neither
+# holds.
 proc next_clock_delay {offsets} {
   set band [expr {$::MACRO_CLOCK_STEP / 2 + 0.005}]
   set high_kinds {}
-  dict for {kind offset} $offsets {
+  dict for {kind pair} $offsets {
+    lassign $pair slow fast
     lassign [macro_clock_window $kind] low high
     set aim [expr {($low + $high) / 2}]
-    if {$offset < $aim - $band} {
+    if {$slow < $aim - $band || $fast < [macro_hold_offset $kind]} {
       return register
     }
-    if {$offset > $aim + $band} {
+    if {$slow > $aim + $band && $fast - $::MACRO_CLOCK_STEP_FAST >= [macro_hold_offset $kind]} {
       lappend high_kinds $kind
     }
   }
   lindex $high_kinds 0
+}
+
+# Offsets after one more buffer on BRANCH
+proc step_offsets {offsets branch} {
+  dict for {kind pair} $offsets {
+    set sign [expr {$branch eq "register" ? 1 : ($branch eq $kind ? -1 : 0)}]
+    lassign $pair slow fast
+    dict set offsets $kind [list [expr {$slow + $sign * $::MACRO_CLOCK_STEP}] \
+                                 [expr {$fast + $sign * $::MACRO_CLOCK_STEP_FAST}]]
+  }
+  return $offsets
 }
 
 # One buffer where a branch leaves the clock port's net, for the register

@@ -179,15 +179,19 @@ set CTS_ROOT_BUFFER      sg13g2_buf_16
 set CTS_LEAF_BUFFER      sg13g2_buf_2
 
 # Macro clock pins ahead of the registers at the slow corner, from the
-# SRAM data and mask hold at fast with the routed tree's derates. The
-# registers that drive the basis macros reach the clock early, so those
-# macros take a larger offset.
-set BASIS_CLOCK_OFFSET    1.45
-set WEIGHT_CLOCK_OFFSET   1.25
+# SRAM data and mask hold at fast with the routed tree's derates. Hold
+# binds at fast, where the extracted offsets are only 0.39 to 0.41 of
+# those at slow, and the registers that drive the basis macros reach the
+# clock early, so those macros take a larger offset.
+set BASIS_CLOCK_OFFSET    1.50
+set WEIGHT_CLOCK_OFFSET   1.35
 set MACRO_CLOCK_TOLERANCE 0.1
-# Delay of one sg13g2_buf_8 ahead of a branch root at slow, 0.093 to
-# 0.096 ns in the tree stage
+set BASIS_HOLD_OFFSET     0.54
+set WEIGHT_HOLD_OFFSET    0.49
+# Delay of one sg13g2_buf_8 ahead of a branch root, 0.093 to 0.096 ns at
+# slow in the tree stage, and the kit's 0.45 of that at fast
 set MACRO_CLOCK_STEP      0.095
+set MACRO_CLOCK_STEP_FAST 0.043
 set MACRO_CLOCK_BUFFER    sg13g2_buf_8
 set MACRO_CLOCK_PINS      {A_CLK A_BIST_CLK}
 

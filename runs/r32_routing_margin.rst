@@ -1,0 +1,149 @@
+..
+   ----------------------------------------------------------------------
+   r32_routing_margin.rst    Chain ends, macro branches and the wider seam
+   ----------------------------------------------------------------------
+
+=====================================================
+R32. Chain ends, macro branches and the wider seam
+=====================================================
+
+Release 1.4 (R31) left 4 gcell edges short of tracks at global route, at
+the weight array's A/B seam and in channel 2. The wider seam of R30 removed
+them at three placement seeds of four, but the ECO stage then put in 1,143
+and 1,283 hold buffers, against the aim of fewer than 1,078, and its macro
+offset left the tree stage's window. This run traced both misses to their
+causes and fixed four of them in the layout scripts. Every figure below
+comes from the flow itself at 8 threads, with the flow's own extraction,
+unless a sign-off run is named. The route figure is counted as in R29 and
+R30 (the last pass of the route stage's first global route).
+
+1. Causes
+=========
+
+Scan chain ends
+---------------
+
+The seam's short edges on the wider seam carried the wires of
+``scan_out_gated_3`` and ``scan_out_gated_6`` upright through the array.
+The chain listing showed why. Each chain stitches the flops of each clock
+tree in its strip as one serpentine, and the trees went in name order, so
+13 of the 16 chains ended on lane 1's gated tree in the south half of the
+solver band. Chain 11 ended at (1,569, 299) um in the south-west corner
+and chain 3 at (468, 488) um, and every such ``scan_out`` wire ran to the
+north pin field across the array or through the west corners. One of them
+was also release 1.4's worst setup path (``scan_out[11]`` in ``capture``).
+The serpentines now run so that a chain starts on the tree that reaches
+farthest north and ends on the next farthest (plan, section 8.2). All 16
+chains then end within 350 um of the north edge, below the north basis
+row or in the pin field, with the same lengths (975 and 976) and 30
+lockup latches against 31.
+
+Hold repair at global route
+---------------------------
+
+The route stage repaired timing on the global routes only when some
+endpoint was negative. On release 1.4's layout the fast hold there was
+-0.009 ns, so the repair ran and covered the output ports and most basis
+inputs. On the wider seam it was +0.029 ns, the repair was skipped, and
+whole classes of endpoints were left to the ECO stage (1,283 hold buffers
+in R30, against 1,574 in the whole layout). The repair now runs at every
+global route.
+
+Basis macro inputs
+------------------
+
+In every layout of R30 and of this run, the largest class of hold buffers
+sat at basis macro data inputs, 458 to 634 in the layout. The offset
+counted from the mean register, while the registers that drive the basis
+macros reach the clock early (review DR-21). The basis and weight macros
+now hang on branches of their own, with offsets of 1.45 and 1.25 ns at
+slow (plan, section 10.2).
+
+Offset estimate
+---------------
+
+The tree stage's offset and the routed one differed by -0.135 to +0.167
+ns over the layouts of this run, far more than the 0.06 ns that R30
+assumed, so no fixed aim below the window could hold the routed offset in
+it. Part of the gap was a definition: the tree stage counts midway
+arrivals, between early and late, and ``scripts/clock_figures.tcl``
+counted late ones, 5% higher with the derates. The clock figures now give
+both, and the window applies to the midway offset, as the port budgets
+count from the midway mean. The rest is the estimate itself, so the ECO
+stage measures both offsets on the extracted wires and adds whole buffer
+steps at the die centre, predicting each step as 0.095 ns. On the layout
+of commit f00a6bc the prediction and the final extraction agreed within
+0.003 ns for both branches.
+
+2. Runs
+=======
+
+Each configuration was built from placement to the final database. The
+table gives the default seed and further seeds where they ran.
+
+.. table:: Flow figures by configuration
+
+   ============================== ===== =============== ======== ======== ================
+   Configuration                  Seed  Global route,   ECO hold Hold     Routed offset,
+                                        over (short)    buffers  buffers  slow (late)
+                                                                 in all
+   ============================== ===== =============== ======== ======== ================
+   Release 1.4 (R31)              1     1,431 (4)       751      1,381    1.224
+   Wider seam, tree window 0.06   1     916 (2)         893      1,456    not measured
+   ns low, repair at every global
+   route
+   The same                       2     1,352 (0)       604      1,357    1.171
+   With the chain order (7a3d6e2) 1     1,038 (0)       1,138    not      not measured
+                                                                 counted
+   The same                       2     981 (0)         1,089    1,642    1.228
+   The same                       3     1,154 (0)       1,512    2,078    1.083
+   Chain order and repair on the  1     1,238 (2)       840      not      not measured
+   4.8 um seam (8e52e28)                                         counted
+   Macro branches, first ECO      1     1,297 (0)       647      1,005    basis 1.478,
+   trim                                                                   weight 1.409
+   Macro branches and ECO trim    1     1,359 (0)       652      993      basis 1.566,
+   (f00a6bc)                                                              weight 1.414
+   The same                       2     1,139 (0)       836      1,236    basis 1.561,
+                                                                          weight 1.392
+   The same                       3     1,283 (0)       722      1,099    basis 1.506,
+                                                                          weight 1.350
+   Aims within half a step        1     1,293 (0)       664      1,007    basis 1.486,
+   (3776a39)                                                              weight 1.241
+                                                                          (midway)
+   ============================== ===== =============== ======== ======== ================
+
+The wider seam with the chain order left no edge short of tracks at any
+of the seven layouts built with it, and fewer edges over the derated
+capacity than release 1.0's 2,382 at every one. The 4.8 um seam with the
+chain order still had 2 short. With the chain order alone, the ECO stage's
+hold buffers went over the aim at every seed (1,089 to 1,512), the basis
+inputs taking 416 to 475 of them, and at seed 3 the routed offset fell to
+1.083 ns. The macro branches took the basis class from 416 to 475 down to
+7 to 9 at the ECO stage, and the whole layout's hold buffers from 1,642 to
+2,078 down to 993 to 1,236.
+
+The last row is the candidate for release 1.5. Its routed figures with
+the flow's extraction are listed below.
+
+.. code-block:: text
+
+   route: last pass 1293 edges over (0 short), 2210 tracks
+   eco: offsets at slow basis 1.484 weight 1.334
+   eco: offsets at slow basis 1.484 weight 1.239
+   slow setup +0.875 ns, fast hold +0.111 ns, no router violation
+   CLOCK clk  slow  registers  15637  insertion min 2.730 mean 2.860 max 3.017 ns  skew 0.287 ns
+   CLOCK clk  slow  basis          6  ... offset 1.486 ns midway, 1.578 ns late
+   CLOCK clk  slow  weight        16  ... offset 1.241 ns midway, 1.317 ns late
+   CLOCK clk  slow  ports        257  farthest from the mean 0.130 ns
+   CLOCK clk  fast  basis          6  ... offset 0.590 ns midway, 0.629 ns late
+   CLOCK clk  fast  weight        16  ... offset 0.473 ns midway, 0.506 ns late
+
+3. Result
+=========
+
+The fourth attempt met the routing target at three placement seeds, and
+the hold buffer and offset targets with it. Its layout is the subject of
+the release run (R33). Not run here: sign-off's checks on the layouts of
+the table other than the candidate, and seeds 2 and 3 of the last row,
+whose tree stage differs from commit f00a6bc only in stopping within half
+a step of the aims.
