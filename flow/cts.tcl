@@ -233,9 +233,8 @@ set ::clock_tree_built 1
 # one ahead of a branch root delays that branch's macros. Each offset is
 # brought within half a step of its aim at slow, and kept at or above its
 # hold need at fast, one buffer at a time, the registers first while
-# either offset is low. The extracted tree differs
-# from this estimate by up to 0.17 ns, which the ECO stage takes back in
-# the same steps.
+# either offset is low. The extracted tree differs from this estimate by
+# up to 0.17 ns, which the ECO stage takes back in the same steps.
 for {set step 0} {$step < 12} {incr step} {
   set offsets [macro_clock_offsets]
   puts "cts: offsets $offsets"

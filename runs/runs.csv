@@ -2,11 +2,11 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_area_um2,cells,note
 r01,049c660,synth,-1.336,,,,,,98623,two lanes; ideal WNS before repair
 r02,646cc2c,place,0.37,0.0,,,,5665000,112878,slow corner ideal clocks; 63.2% of die
 r03,2c29d18,rtl,,,,,,,,mutants and coverage pass; 6 survivors listed
-r04,78c3d74,route,0.744,0.0,0.050,1830,74324,5665400,119832,whole sign-off run: structure (scan_out drivers) and grid via DRC open; 191166 fill cells not counted; overflow is of adjusted capacity, DRC is the KLayout deck
+r04,78c3d74,route,0.744,0.0,0.050,1830,74324,5665400,119832,whole sign-off run: structure (scan_out drivers) and grid via DRC open; 191166 fill cells not counted; overflow is of adjusted capacity and DRC is the KLayout deck
 r05,5cb73f6,route,0.528,0.0,0.068,,36880,5665400,118332,flow extraction only; structure passes; router markers all on supply vias
 r07,7cb48e3,signoff,0.747,0.0,0.035,1910,0,5665391,117052,whole sign-off run: every check passes; fails only on pending rows under which nothing fails; overflow is of derated capacity; router and KLayout DRC clean
 r08,62b08c3,signoff,0.747,0.0,0.035,1910,0,5665391,117052,SIGNOFF PASS on the layout of R07; 29 checks pass; project checks pass
-r09,cab4963,signoff,0.747,0.0,0.035,1910,0,5665391,117052,SIGNOFF PASS at the final layout and bench model; make signoff 90 min including the project checks, all passing
+r09,cab4963,signoff,0.747,0.0,0.035,1910,0,5665391,117052,SIGNOFF PASS at the final layout and bench model; make signoff 90 min including the project checks and all passing
 r10,8128c47,rtl,,,,,,,,refresh run checks the exact refresh time; mutants 30 of 30 and control 20 of 20
 r11,205d398,route,,,,,,,,IR trace of both grids at one load; macro load counted once; BIST 7.27 mV of 24 mV (VSS) on the layout of 5125f97
 r12,557a553,route,,,,,,5665391,,kit density deck on the GDS: 9 of 37 rules below their minimum; no layer over a maximum
@@ -27,6 +27,11 @@ r27,1d3b49b,signoff-partial,0.614,0.0,0.113,3907,0,5665391,119437,buf_2 leaves a
 r28,37df4ff,signoff,0.614,0.0,0.113,3907,0,5665391,119437,release 1.3: SIGNOFF PASS with nothing pending from a clean clone beside the lock; record 20 of 20; project checks and bad twins pass; CI 33 min beside the release run; clk skew 0.261 ns and port skew 0.114 ns at slow; clock power 28.5 mW; ECO hold buffers 731
 r29,c2fc08c,route,,,,1678,0,5665391,,bays east of B1 and B4 at 20% and capture registers fenced in their channels during global placement on the release 1.2 tree: 1678 edges over derated capacity (5 short) at seed 1 and 1103 to 1758 over seeds 1 to 4; flow setup +0.755 ns; not in release 1.3
 r30,3dd5b60,signoff-partial,0.666,0.0,0.112,1431,0,5665391,117912,R29's bay screens and capture fences on the release 1.3 tree: 1431 edges over derated capacity (4 short) at seed 1 and 1105 to 1620 (0 to 20 short) over seeds 1 to 4; sign-off timing subset passes; clk skew 0.345 ns and port skew 0.193 ns at slow; ECO hold buffers 751
-r30,7d7878b,signoff-partial,0.836,0.0,0.112,1214,0,5665391,117220,weight array seam of 9.6 um and tree skew limit 0.35 ns: 1214 edges over derated capacity (0 short) at seed 1; seam alone 919 to 1335 with 0 to 1 short over seeds 1 to 4; ECO hold buffers 1143 (target under 1078); sign-off timing subset passes at +0.836 ns; routed macro offset 1.381 ns at slow, outside its window
+r30,7d7878b,signoff-partial,0.836,0.0,0.112,1214,0,5665391,117220,weight array seam of 9.6 um and tree skew limit 0.35 ns: 1214 edges over derated capacity (0 short) at seed 1; seam alone 919 to 1335 with 0 to 1 short over seeds 1 to 4; ECO hold buffers 1143 (target under 1078); sign-off timing subset passes at +0.836 ns; routed macro offset 1.381 ns at slow and outside its window
 r30,004a10e,eco,0.703,0.0,0.112,1108,0,5665391,117493,wider seam with the tree stage aiming the macro offset 0.06 ns low and stopping within half a buffer step: 1108 edges over derated capacity (0 short) at seed 1; routed offset 1.148 ns (flow parasitics); ECO hold buffers 1283 (544 at basis inputs); flow figures only
 r31,644e244,signoff,0.666,0.0,0.112,1431,0,5665391,117912,release 1.4: bay screens and capture fences in global placement; SIGNOFF PASS with nothing pending from a clean clone beside the lock; record 20 of 20; project checks and bad twins pass; CI 31 min beside the release run; clk skew 0.345 ns and port skew 0.188 ns at slow; clock power 27.8 mW; ECO hold buffers 751; extra DRC rules on the release 1.3 and 1.4 layouts: no marker
+r32,7a3d6e2,eco,0.450,0.0,0.112,1038,0,5665391,,wider seam with chains ending on their trees' north side and repair at every global route: 1038 edges over derated capacity (0 short) at seed 1 and 981 and 1154 (0 short) at seeds 2 and 3; ECO hold buffers 1138 (basis inputs 475) and 1089 and 1512 at seeds 2 and 3; flow figures only
+r32,8e52e28,eco,0.818,0.0,0.111,1238,0,5665391,,chain order and repair at every global route on the 4.8 um seam: 1238 edges over derated capacity (2 short); ECO hold buffers 840; flow figures only
+r32,f00a6bc,eco,0.935,0.0,0.112,1359,0,5665391,,basis and weight macro branches with offsets of their own and the ECO stage's trim on extracted wires: 1359 edges (0 short) and 1139 and 1283 (0 short) at seeds 2 and 3; ECO hold buffers 652 at seed 1 and 836 and 722 at seeds 2 and 3 (basis inputs 7 to 9); flow figures only
+r32,3776a39,eco,0.875,0.0,0.111,1293,0,5665391,118582,offsets aimed within half a buffer step and counted between midway arrivals: 1293 edges (0 short); ECO hold buffers 664 (1007 in all); weight offset 0.473 ns at fast under the 0.49 ns its hold needs (review DR-25); flow figures only
+r32,603ae9b,eco,0.929,0.0,0.112,1260,0,5665391,118553,offsets held at fast too with aims of 1.50 and 1.35 ns: 1260 edges (0 short); ECO hold buffers 636 (968 in all); basis 1.487 and weight 1.325 ns at slow and 0.592 and 0.510 ns at fast (midway); flow figures only
