@@ -110,6 +110,13 @@ table gives the default seed and further seeds where they ran.
    Aims within half a step        1     1,293 (0)       664      1,007    basis 1.486,
    (3776a39)                                                              weight 1.241
                                                                           (midway)
+   Aims of 1.50 and 1.35 ns, held 1     1,260 (0)       636      968      basis 1.489,
+   at fast too (603ae9b)                                                  weight 1.327
+                                                                          (midway)
+   The same                       2     992 (0)         785      1,176    basis 1.482,
+                                                                          weight 1.328
+   The same                       3     978 (0)         803      1,336    basis 1.524,
+                                                                          weight 1.367
    ============================== ===== =============== ======== ======== ================
 
 The wider seam with the chain order left no edge short of tracks at any
@@ -122,28 +129,48 @@ inputs taking 416 to 475 of them, and at seed 3 the routed offset fell to
 7 to 9 at the ECO stage, and the whole layout's hold buffers from 1,642 to
 2,078 down to 993 to 1,236.
 
-The last row is the candidate for release 1.5. Its routed figures with
-the flow's extraction are listed below.
+A review of the change (doc/design_review.rst, section 4) found that hold
+binds at fast, where the extracted offsets were only 0.387 to 0.407 of
+those at slow, so that a weight offset at the foot of its window left the
+weight data pins short (DR-25), and that the clock figures still counted
+late arrivals (DR-26). The aims were raised to 1.50 and 1.35 ns, and both
+stages now also keep each offset at or above its least figure at fast,
+0.54 and 0.49 ns, and fail when one ends below it. That check was run on
+the routed database of commit 603ae9b with the weight's least figure
+raised to 0.60 ns, and failed as it must:
 
 .. code-block:: text
 
-   route: last pass 1293 edges over (0 short), 2210 tracks
-   eco: offsets at slow basis 1.484 weight 1.334
-   eco: offsets at slow basis 1.484 weight 1.239
-   slow setup +0.875 ns, fast hold +0.111 ns, no router violation
-   CLOCK clk  slow  registers  15637  insertion min 2.730 mean 2.860 max 3.017 ns  skew 0.287 ns
-   CLOCK clk  slow  basis          6  ... offset 1.486 ns midway, 1.578 ns late
-   CLOCK clk  slow  weight        16  ... offset 1.241 ns midway, 1.317 ns late
-   CLOCK clk  slow  ports        257  farthest from the mean 0.130 ns
-   CLOCK clk  fast  basis          6  ... offset 0.590 ns midway, 0.629 ns late
-   CLOCK clk  fast  weight        16  ... offset 0.473 ns midway, 0.506 ns late
+   check: weight offset 1.325 ns at slow, 0.510 ns at fast
+   CHECK FAILED: weight offset 0.510 ns at fast, under the 0.60 ns that hold needs
+
+The layout of commit 603ae9b at the default seed is that of release 1.5.
+Its routed figures with the flow's extraction are listed below.
+
+.. code-block:: text
+
+   route: last pass 1260 edges over (0 short), 2078 tracks
+   eco: offsets basis {1.582 0.631} weight {1.421 0.551}
+   eco: offsets basis {1.487 0.588} weight {1.421 0.551}
+   eco: offsets basis {1.487 0.588} weight {1.326 0.508}
+   eco: basis offset 1.487 ns at slow, 0.592 ns at fast
+   eco: weight offset 1.325 ns at slow, 0.510 ns at fast
+   slow setup +0.929 ns, fast hold +0.112 ns, no router violation
+   CLOCK clk  slow  registers  15637  insertion min 2.837 mean 2.970 max 3.133 ns  skew 0.296 ns
+   CLOCK clk  slow  ports        257  farthest from the mean 0.143 ns
+
+The predicted offsets after the ECO stage's two steps and the final
+extraction agree within 0.004 ns.
 
 3. Result
 =========
 
-The fourth attempt met the routing target at three placement seeds, and
-the hold buffer and offset targets with it. Its layout is the subject of
-the release run (R33). Not run here: sign-off's checks on the layouts of
-the table other than the candidate, and seeds 2 and 3 of the last row,
-whose tree stage differs from commit f00a6bc only in stopping within half
-a step of the aims.
+The fourth attempt met the routing target at the three seeds of the
+release configuration, with 978 to 1,260 edges over the derated capacity
+and none short, and with it the hold buffer aim (636 to 803 at the ECO
+stage) and the offset windows at both corners. Its layout is the subject
+of the release run (R33). Not run here: sign-off's checks on the layouts of
+the table other than that of commit 603ae9b, and seeds beyond 3. A run of
+sign-off's timing checks was started on the layout of commit 3776a39 and
+passed, but the flow rebuilt that build folder while it ran, so it is not
+counted.
