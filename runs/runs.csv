@@ -35,3 +35,4 @@ r32,8e52e28,eco,0.818,0.0,0.111,1238,0,5665391,,chain order and repair at every 
 r32,f00a6bc,eco,0.935,0.0,0.112,1359,0,5665391,,basis and weight macro branches with offsets of their own and the ECO stage's trim on extracted wires: 1359 edges (0 short) and 1139 and 1283 (0 short) at seeds 2 and 3; ECO hold buffers 652 at seed 1 and 836 and 722 at seeds 2 and 3 (basis inputs 7 to 9); flow figures only
 r32,3776a39,eco,0.875,0.0,0.111,1293,0,5665391,118582,offsets aimed within half a buffer step and counted between midway arrivals: 1293 edges (0 short); ECO hold buffers 664 (1007 in all); weight offset 0.473 ns at fast under the 0.49 ns its hold needs (review DR-25); flow figures only
 r32,603ae9b,eco,0.929,0.0,0.112,1260,0,5665391,118553,offsets held at fast too with aims of 1.50 and 1.35 ns: 1260 edges (0 short); ECO hold buffers 636 (968 in all); basis 1.487 and weight 1.325 ns at slow and 0.592 and 0.510 ns at fast (midway); flow figures only
+r33,947b0dc,signoff,1.061,0.0,0.113,1260,0,5665391,118553,release 1.5: wider seam and chain ends at the north side and basis and weight macro branches; SIGNOFF PASS with nothing pending from a clean clone beside the lock; record 20 of 20; project checks and bad twins pass; CI 23 min beside the release run; clk skew 0.256 ns and port skew 0.135 ns at slow; offsets basis 1.514 and weight 1.360 ns at slow; clock power 28.0 mW; ECO hold buffers 636 (968 in all); 85 min
