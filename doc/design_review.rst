@@ -285,36 +285,51 @@ runs/, and the netlist checks ran on the routed netlist of run R07.
    DR-07  Bench run bist_stream, wrapper assertion           Pass, assertion silent in every run
    DR-08  Scan chain check on the routed netlist; sign-off   Pass. 6 pairs stitched as units, no chain
           crossings check (R07)                              ends on a first stage
-   DR-09  Floorplan check and routing (R31)                  Pass. Router reports no violation; global
-                                                             route leaves 1,431 edges over the
-                                                             derated capacity, 4 short of tracks
-                                                             (R30, R31). Macros stand 4.8 um apart
-                                                             (3.78 um between back-to-back rows),
+   DR-09  Floorplan check and routing (R33)                  Pass. Router reports no violation; global
+                                                             route leaves 1,260 edges over the
+                                                             derated capacity, none short of tracks
+                                                             (R32, R33). Macros stand 4.8 um apart,
+                                                             9.6 um at the A/B seam (DR-23), and
+                                                             3.78 um between back-to-back rows,
                                                              and no row lies within one row of the
                                                              array's south and north faces, since
                                                              abutting macros and that row broke
                                                              M1.b, M2.b and NW.b1
    DR-10  Utilization by region (R07)                        Pass, application strip at 46.1%
-   DR-11  Sign-off timing at slow and fast (R31)             Pass, worst hold +0.112 ns (fast), every
-                                                             SRAM input above it; macro offset 1.224
-                                                             ns at slow, 0.498 ns at fast
-   DR-12  IR script on both loads (R11, R31); locked limit   Pass. Streaming 173 mW, 7.12 mV; BIST
-          tightened to 1.09% at the streaming power          254 mW, 7.42 mV; limit 24 mV
+   DR-11  Sign-off timing at slow and fast (R33)             Pass, worst hold +0.113 ns (fast), every
+                                                             SRAM input above it; offsets 1.514
+                                                             (basis) and 1.360 ns (weight) at slow,
+                                                             0.630 and 0.550 ns at fast
+   DR-12  IR script on both loads (R11, R33); locked limit   Pass. Streaming 174 mW, 8.61 mV; BIST
+          tightened to 1.09% at the streaming power          255 mW, 8.88 mV; limit 24 mV
    DR-13  Utilization by region (R07)                        Pass, north pin field at 52.9%
    DR-14  Bench run bist_stream                              Pass
    DR-15  Bench run commits                                  Pass
    DR-16  Bench runs bist (9,276 cycles) and bist_fault;     Pass. The unit simulation with an
           netlist BIST with a fault in one macro model       intra-word coupling fault is not kept
-   DR-17  Macro port scan test on the routed netlist (R31)   Pass, every functional pin both stuck-at
+   DR-17  Macro port scan test on the routed netlist (R33)   Pass, every functional pin both stuck-at
                                                              values, but weight A_MEN stuck at 1 shows
                                                              only through accesses during shift (all
-                                                             16 macros here, 15 in R28)
+                                                             16 macros here, 15 in R28), and B2's
+                                                             A_MEN stuck at 1 only without them
    DR-18  Bench run resets                                   Pass
    DR-19  Bench run frames                                   Pass
-   DR-20  Sign-off hold at fast, clock figures and hold      Pass with hold cells. Offset 0.498 ns at
-          buffer classes (R31)                               fast, ratio 0.41; hold +0.112 ns
-   DR-21  Hold buffer classes (R26, R31)                     Open. 241 of the ECO stage's 751 hold
-                                                             buffers sit at basis data inputs
-   DR-22  Sign-off hold in ``shift``, scan shift on the      Pass. Hold +0.112 ns in ``shift`` at fast,
-          routed netlist (R31)                               16 chains shift without mismatch
+   DR-20  Sign-off hold at fast, clock figures and hold      Pass with hold cells. Offsets at fast 0.630
+          buffer classes (R33)                               and 0.550 ns, ratios 0.42 and 0.40; hold
+                                                             +0.113 ns
+   DR-21  Hold buffer classes (R26, R31, R33)                Pass since R33. The basis macros have a
+                                                             branch of their own (DR-25), and 7 of the
+                                                             layout's 968 hold buffers sit at basis
+                                                             data inputs, against 458 of 1,381 in R31
+   DR-22  Sign-off hold in ``shift``, scan shift on the      Pass. Hold +0.113 ns in ``shift`` at fast,
+          routed netlist (R33)                               16 chains shift without mismatch
+   DR-23  Floorplan check, global route at three seeds       Pass. No edge short of tracks at seeds 1
+          (R32, R33)                                         to 3 (1,260, 992 and 978 over the derated
+                                                             capacity)
+   DR-24  Chain listing, chain check and scan shift on the   Pass. Chain ends 1,535 to 1,671 um up the
+          routed netlist (R32, R33)                          1,882 um die; 30 lockup latches
+   DR-25  Offset checks of the tree and ECO stages, and the  Pass. The check failed with the weight's
+          check run with a raised least offset (R32, R33)    least offset raised to 0.60 ns
+   DR-26  Clock figures against the ECO stage's own          Pass. Within 0.004 ns on the flow's
+          measure (R32)                                      extraction (R32)
    ====== ================================================== ==========================================

@@ -116,22 +116,27 @@ hand-off.
 =========
 
 Each clock has its own tree inside the block, from its north pin to every
-register. The macros' clock pins sit on early branches of the ``clk`` tree
-(specification, section 10). The insertion delays below, in ns, are
-the late arrivals from the pin, without OCV derates, on the routed layout
-with the parasitics of sign-off run R31 (``make excerpts``). Skew is the
-spread of the arrivals over all registers of the clock.
+register. The macros' clock pins sit on two early branches of the ``clk``
+tree, one for the basis and one for the weight macros (specification,
+section 10). The insertion delays below, in ns, are the late arrivals from
+the pin, with the 5% late derate, on the routed layout with the parasitics
+of sign-off run R33 (``make excerpts``). Skew is the spread of the
+arrivals over all registers of the clock. The offsets are counted between
+midway arrivals, which are the arrivals without the derates.
 
 .. table:: Clock insertion delay
 
    ======= ======= ============================ ============ ============ ============
-   Clock   Corner  Registers, mean (min to max) Register     Macros, mean Macro offset
-                                                skew
+   Clock   Corner  Registers, mean (min to max) Register     Macros, mean Offset,
+                                                skew         basis,       basis,
+                                                             weight       weight
    ======= ======= ============================ ============ ============ ============
-   ``clk`` slow    2.909 (2.760 to 3.105)       0.345        1.686        1.224
-   ``clk`` fast    1.184 (1.116 to 1.263)       0.147        0.686        0.498
-   ``tck`` slow    0.768 (0.746 to 0.777)       0.031
-   ``tck`` fast    0.317 (0.306 to 0.322)       0.016
+   ``clk`` slow    3.036 (2.918 to 3.174)       0.256        1.428,       1.514,
+                                                             1.592        1.360
+   ``clk`` fast    1.261 (1.215 to 1.326)       0.112        0.589,       0.630,
+                                                             0.674        0.550
+   ``tck`` slow    0.945 (0.928 to 0.972)       0.045
+   ``tck`` fast    0.405 (0.392 to 0.428)       0.036
    ======= ======= ============================ ============ ============ ============
 
 The port budgets of section 5 count from the mean arrival at the block's
@@ -141,8 +146,8 @@ than the channelizer's and the synthesis bank's register clocks by the mean
 register insertion delay above, at both corners, or the chip's timing must
 be closed with the Liberty views or the SPEF, which include it. The same
 holds for ``tck`` against the chip's TAP. At the port registers the skew
-is smaller than over all registers: 0.188 ns at slow and 0.047 ns at fast
-on ``clk``, and 0.021 and 0.007 ns on ``tck`` (sign-off run R31, ``clocks``
+is smaller than over all registers: 0.135 ns at slow and 0.052 ns at fast
+on ``clk``, and 0.017 and 0.021 ns on ``tck`` (sign-off run R33, ``clocks``
 check).
 
 4. Supply
@@ -169,7 +174,7 @@ The block holds its static drop, from the taps inward, to 2% of the supply
 at 1.25 times its heavier load (specification, section 11). The chip's
 drop up to the taps adds to it and belongs to the chip's budget. The
 drops below are the project's own analysis of both loads (``make
-ir-both``) on the routed netlist of R31, with the six tap pins of
+ir-both``) on the routed netlist of R33, with the six tap pins of
 each rail as the only sources.
 
 .. table:: Static drop at 1.25 times each load
@@ -177,16 +182,16 @@ each rail as the only sources.
    ========== ========== ========= ========= ===========
    Load       Power      VDD       VSS       Limit
    ========== ========== ========= ========= ===========
-   Streaming  173.0 mW   7.12 mV   5.67 mV   24.0 mV (2%)
-   BIST       253.9 mW   7.42 mV   6.08 mV   24.0 mV (2%)
+   Streaming  173.9 mW   8.61 mV   5.75 mV   24.0 mV (2%)
+   BIST       254.7 mW   8.88 mV   5.99 mV   24.0 mV (2%)
    ========== ========== ========= ========= ===========
 
 Memory BIST on all 22 macros is the heavier load. The current that each tap
 pin carries with BIST running is listed below for one block, from the same
 analysis. When both copies run BIST together, as a chip-level memory test
-will, the chip's grid feeds two such sets of taps, 423.1 mA on each rail at
-the load and 528.9 mA at 1.25 times. The largest current of one tap pin is
-49.3 mA at 1.25 times, on the VSS pin of the middle column at the south
+will, the chip's grid feeds two such sets of taps, 424.6 mA on each rail at
+the load and 530.7 mA at 1.25 times. The largest current of one tap pin is
+49.5 mA at 1.25 times, on the VSS pin of the middle column at the south
 edge.
 
 .. table:: Tap current with BIST on all 22 macros, one block
@@ -194,19 +199,19 @@ edge.
    ====== ====== ============= =========== ======================
    Rail   Edge   Centre x (um) At the load At 1.25 times the load
    ====== ====== ============= =========== ======================
-   VDD    south  478.7          29.21 mA    36.51 mA
-   VDD    north  478.7          30.30 mA    37.87 mA
-   VDD    south  1,481.8        37.20 mA    46.51 mA
-   VDD    north  1,481.8        39.03 mA    48.79 mA
-   VDD    south  2,484.9        38.37 mA    47.97 mA
-   VDD    north  2,484.9        37.43 mA    46.79 mA
-   VSS    south  524.7          29.96 mA    37.45 mA
-   VSS    north  524.7          30.96 mA    38.70 mA
-   VSS    south  1,527.8        39.44 mA    49.30 mA
-   VSS    north  1,527.8        39.01 mA    48.76 mA
-   VSS    south  2,530.9        36.04 mA    45.05 mA
-   VSS    north  2,530.9        36.14 mA    45.17 mA
-   Sum                         211.54 mA   264.43 mA
+   VDD    south  478.7         29.33 mA    36.66 mA
+   VDD    north  478.7         30.28 mA    37.85 mA
+   VDD    south  1,481.8       37.47 mA    46.84 mA
+   VDD    north  1,481.8       39.16 mA    48.95 mA
+   VDD    south  2,484.9       38.52 mA    48.15 mA
+   VDD    north  2,484.9       37.52 mA    46.90 mA
+   VSS    south  524.7         30.05 mA    37.56 mA
+   VSS    north  524.7         30.95 mA    38.69 mA
+   VSS    south  1,527.8       39.63 mA    49.54 mA
+   VSS    north  1,527.8       39.06 mA    48.82 mA
+   VSS    south  2,530.9       36.28 mA    45.35 mA
+   VSS    north  2,530.9       36.32 mA    45.40 mA
+   Sum                         212.28 mA   265.35 mA
    ====== ====== ============= =========== ======================
 
 5. Timing at the ports
@@ -304,7 +309,7 @@ A run is started and read through the TAP as follows.
 2. Write 1 to BIST_CTRL. The run counts from that Update-DR.
 3. Poll BIST_STATUS until done (bit 2) is 1. The run takes at most
    10,000 ``clk`` cycles, and done was read 9,308 cycles after the
-   request on the routed netlist of R31 (``make checks``).
+   request on the routed netlist of R33 (``make checks``).
 4. Read BIST_STATUS (26 bits) and BIST_FAIL (15 bits).
 5. Write 0 to BIST_CTRL before the next run, which starts only on a rising
    request.
