@@ -3,9 +3,9 @@
    r21_repeat_release.rst    Release run at the commit that lists the bench miss
    ----------------------------------------------------------------------
 
-=======================================================
+========================================================
 R21. Release run at the commit that lists the bench miss
-=======================================================
+========================================================
 
 After R19, signoff/pending gained the project's own row for the bench
 miss of R20, the hand-off rule names its SPEF files from the corner list,

@@ -3,9 +3,9 @@
    r26_clock_tree.rst    Clock skew and hold drift traced to the weight array
    ----------------------------------------------------------------------
 
-======================================================
+=========================================================
 R26. Clock skew and hold drift traced to the weight array
-======================================================
+=========================================================
 
 The clock figures moved from release to release while the RTL changed by
 one gate enable, and the drift had not been traced. This run rebuilt the

@@ -3,9 +3,9 @@
    r27_setup.rst    Lane to controller setup path traced and recovered
    ----------------------------------------------------------------------
 
-=================================================
+=======================================================
 R27. Lane to controller setup path traced and recovered
-=================================================
+=======================================================
 
 The worst setup path of every release since 1.0 runs from a lane's stage 3
 mode register to the solver controller's basis write data, and its slack

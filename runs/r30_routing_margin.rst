@@ -99,7 +99,7 @@ than in the layout of section 1 and came under the repair's margin.
    ================================== =============== =============== ===============
    Register tree path depth           8 to 9          10 to 13        10 to 12
    Register latency, slow (tree)      2.682 ns        3.019 ns        2.801 ns
-   Macro offset, slow and fast (tree) 1.151, 0.495   1.266, 0.727    1.335, 0.634
+   Macro offset, slow and fast (tree) 1.151, 0.495    1.266, 0.727    1.335, 0.634
    Global route, over (short)         1,431 (4)       1,083 (1)       1,214 (0)
    ECO stage hold buffers             751             1,539           1,143
    Setup at slow, ECO stage           +0.491 ns       +0.503 ns       +0.595 ns
