@@ -341,9 +341,9 @@ and BIST_FAIL 0x625A (valid, macro 17, address 90).
 
 The block is delivered without metal fill, and the sign-off command does
 not check density. The kit's density deck on the delivered GDS of the
-released layout (run R31, section 4) finds no layer over a maximum.
+released layout (run R33, section 4) finds no layer over a maximum.
 Metal1 to Metal4, Activ and TopMetal2 are below their global minimum, and
-Metal2, Metal3 and Metal4 are also below 25% in 26, 22 and 24 of the
+Metal2, Metal3 and Metal4 are also below 25% in 26, 23 and 24 of the
 800 um windows inside the block, down to 6.5% on Metal4 in release 1.2. The chip's
 fill must therefore add Metal2, Metal3 and Metal4 inside the block's
 outline, not only around it, and must bring TopMetal2, which is left to the

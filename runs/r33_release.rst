@@ -123,7 +123,32 @@ command's own drop at the workload was 0.266% against its 1.09%.
 4. DRC extra rules and density
 ==============================
 
-Running at the time of writing.
+The kit's extra DRC rules ran with the sign-off command's DRC check alone
+(``signoff run signoff/nsb.toml --only drc -j 3``) in the working checkout
+whose DEF is this run's (MD5 ``11b8d502...``), beside the release run.
+Their result is given below once the run has ended.
+
+The kit's density deck, with the command of R12, ran on the hand-off GDS
+of the release clone. It took 27 minutes and failed the same nine rules
+as R25, R28 and R31, every one below a minimum:
+
+.. table:: Density of the released layout
+
+   ========== ============ =================== =====================
+   Layer      Limit        Global, R33         800 um windows below
+   ========== ============ =================== =====================
+   Activ      35% to 55%   34.73% (AFil.g)     none
+   Metal1     35% to 60%   29.73% (M1.j)       none
+   Metal2     35% to 60%   17.10% (M2.j)       26 (M2Fil.h)
+   Metal3     35% to 60%   21.17% (M3.j)       23 (M3Fil.h)
+   Metal4     35% to 60%   20.87% (M4.j)       24 (M4Fil.h)
+   Metal5     35% to 60%   35.75%              none
+   TopMetal1  25% to 70%   42.96%              none
+   TopMetal2  25% to 70%   0.00% (TM2.c)       no window rule
+   ========== ============ =================== =====================
+
+The block is delivered without fill, and the chip's fill must cover it
+(doc/integration.rst, section 7).
 
 5. Not met
 ==========

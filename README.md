@@ -132,7 +132,7 @@ Open, or met with a reservation:
   configuration was built at seeds 1 to 3 only (R32).
 - Sign-off does not check metal density: the kit's deck finds Metal1 to
   Metal4, Activ and TopMetal2 below their minimum, so the chip's fill must
-  cover the block (R31, doc/integration.rst, section 7). The kit's extra
+  cover the block (R33, doc/integration.rst, section 7). The kit's extra
   DRC rules, which a release of this size leaves out, found nothing on the
   layouts of releases 1.3 and 1.4 (R31, section 4); on release 1.5 they
   are recorded in R33, section 4.
