@@ -323,9 +323,10 @@ runs/, and the netlist checks ran on the routed netlist of run R07.
                                                              data inputs, against 458 of 1,381 in R31
    DR-22  Sign-off hold in ``shift``, scan shift on the      Pass. Hold +0.113 ns in ``shift`` at fast,
           routed netlist (R33)                               16 chains shift without mismatch
-   DR-23  Floorplan check, global route at three seeds       Pass. No edge short of tracks at seeds 1
-          (R32, R33)                                         to 3 (1,260, 992 and 978 over the derated
-                                                             capacity)
+   DR-23  Floorplan check, global route at five seeds        Pass at seeds 1 to 4 (1,260, 992, 978 and
+          (R32, R33)                                         1,066 edges over the derated capacity,
+                                                             none short). At seed 5, 18 short in the
+                                                             north-west corner and at the seam
    DR-24  Chain listing, chain check and scan shift on the   Pass. Chain ends 1,535 to 1,671 um up the
           routed netlist (R32, R33)                          1,882 um die; 30 lockup latches
    DR-25  Offset checks of the tree and ECO stages, and the  Pass. The check failed with the weight's

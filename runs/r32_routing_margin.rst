@@ -117,6 +117,10 @@ table gives the default seed and further seeds where they ran.
                                                                           weight 1.328
    The same                       3     978 (0)         803      1,336    basis 1.524,
                                                                           weight 1.367
+   The same                       4     1,066 (0)       409      868      basis 1.481,
+                                                                          weight 1.313
+   The same                       5     1,230 (18)      711      1,206    basis 1.527,
+                                                                          weight 1.372
    ============================== ===== =============== ======== ======== ================
 
 The wider seam with the chain order left no edge short of tracks at any
@@ -165,12 +169,19 @@ extraction agree within 0.004 ns.
 3. Result
 =========
 
-The fourth attempt met the routing target at the three seeds of the
-release configuration, with 978 to 1,260 edges over the derated capacity
-and none short, and with it the hold buffer aim (636 to 803 at the ECO
-stage) and the offset windows at both corners. Its layout is the subject
+The fourth attempt met the routing target at seeds 1 to 4 of the release
+configuration, with 978 to 1,260 edges over the derated capacity and none
+short, and with it the hold buffer aim (409 to 803 at the ECO stage) and
+the offset windows at both corners. Seeds 4 and 5 ran after the release
+run. At seed 5 the first routes of the global route left 6,684 edges short
+of tracks, against hundreds at the other seeds, and the last pass left 18,
+in the north-west corner between B1's east end and the array and at the
+seam, where lane 1 wires, ``clk`` and a chain end ran (3 and 5 of the
+edges that the report's tracks show short). That placement crowds the
+north-west corner as the placements of R29 did, and the target is
+therefore met at four seeds of five, not at every seed. Its layout is the subject
 of the release run (R33). Not run here: sign-off's checks on the layouts of
-the table other than that of commit 603ae9b, and seeds beyond 3. A run of
+the table other than that of commit 603ae9b, and seeds beyond 5. A run of
 sign-off's timing checks was started on the layout of commit 3776a39 and
 passed, but the flow rebuilt that build folder while it ran, so it is not
 counted.

@@ -36,3 +36,5 @@ r32,f00a6bc,eco,0.935,0.0,0.112,1359,0,5665391,,basis and weight macro branches 
 r32,3776a39,eco,0.875,0.0,0.111,1293,0,5665391,118582,offsets aimed within half a buffer step and counted between midway arrivals: 1293 edges (0 short); ECO hold buffers 664 (1007 in all); weight offset 0.473 ns at fast under the 0.49 ns its hold needs (review DR-25); flow figures only
 r32,603ae9b,eco,0.929,0.0,0.112,1260,0,5665391,118553,offsets held at fast too with aims of 1.50 and 1.35 ns: 1260 edges (0 short); ECO hold buffers 636 (968 in all); basis 1.487 and weight 1.325 ns at slow and 0.592 and 0.510 ns at fast (midway); flow figures only
 r33,947b0dc,signoff,1.061,0.0,0.113,1260,0,5665391,118553,release 1.5: wider seam and chain ends at the north side and basis and weight macro branches; SIGNOFF PASS with nothing pending from a clean clone beside the lock; record 20 of 20; project checks and bad twins pass; CI 23 min beside the release run; clk skew 0.256 ns and port skew 0.135 ns at slow; offsets basis 1.514 and weight 1.360 ns at slow; clock power 28.0 mW; ECO hold buffers 636 (968 in all); 85 min
+r32,603ae9b,eco,0.459,0.0,0.112,1066,0,5665391,119324,release 1.5 configuration at placement seed 4 after the release run: 1066 edges over derated capacity (0 short); ECO hold buffers 409 (868 in all); flow figures only
+r32,603ae9b,eco,0.734,0.0,0.100,1230,0,5665391,118440,release 1.5 configuration at placement seed 5 after the release run: 1230 edges over derated capacity and 18 short in the north-west corner and at the seam; ECO hold buffers 711 (1206 in all); flow figures only

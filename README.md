@@ -89,7 +89,7 @@ The targets of the recovery, on each release run's parasitics:
 | Hold buffers of the ECO stage | fewer than 1,078 | 731 (1,212 in all) | 751 (1,381 in all) | 636 (968 in all) | met |
 | Hold at fast, every mode | at least +0.1 ns | +0.113 ns | +0.112 ns | +0.113 ns | met |
 | Setup at slow, every mode | at least +0.535 ns | +0.614 ns | +0.666 ns | +1.061 ns | met |
-| Global route, edges over the derated capacity (short of tracks), last pass | under 2,382, none short | 3,907 (97) | 1,431 (4) | 1,260 (0); 992 and 978 (0) at seeds 2 and 3 | met |
+| Global route, edges over the derated capacity (short of tracks), last pass | under 2,382, none short | 3,907 (97) | 1,431 (4) | 1,260 (0); 992, 978 and 1,066 (0) at seeds 2 to 4, but 1,230 (18) at seed 5 | met at 4 seeds of 5 |
 
 The offsets of releases 1.3 and 1.4 were counted between late arrivals,
 5% above the midway arrivals that the tree stage and the port budgets use;
@@ -106,7 +106,7 @@ second simulator, `make bench-two-state`, R25), the constraints of the
 four modes, the flow from synthesis to GDS with timing met in every mode
 and corner and no router violation, the targets of the recovery (R26 to
 R33): clock skew, macro offsets at both corners, hold buffers, setup and
-the routing margin at the weight array, the locked limits and the locked
+the routing margin at the weight array on the released layout, the locked limits and the locked
 testbench of the latest lock, whose open-item list is tb/pending and
 now empty, the hand-off views with their read-back check, the integration
 notes, and the project's checks on the routed netlist: chain check, scan
@@ -128,8 +128,10 @@ Open, or met with a reservation:
   the leaves drive 8 registers over up to 100 um, and the register tree
   now carries four delay buffers that raise both macro offsets, with 0.13
   ns more insertion delay at slow than release 1.4 (R33).
-- The routing figure moves with the placement's seed; the release
-  configuration was built at seeds 1 to 3 only (R32).
+- The routing figure moves with the placement's seed. The release
+  configuration leaves no edge short of tracks at seeds 1 to 4, but 18 at
+  seed 5, in the north-west corner of the weight array and at its seam
+  (R32). The released layout is that of seed 1.
 - Sign-off does not check metal density: the kit's deck finds Metal1 to
   Metal4, Activ and TopMetal2 below their minimum, so the chip's fill must
   cover the block (R33, doc/integration.rst, section 7). The kit's extra
