@@ -125,8 +125,14 @@ command's own drop at the workload was 0.266% against its 1.09%.
 
 The kit's extra DRC rules ran with the sign-off command's DRC check alone
 (``signoff run signoff/nsb.toml --only drc -j 3``) in the working checkout
-whose DEF is this run's (MD5 ``11b8d502...``), beside the release run.
-Their result is given below once the run has ended.
+whose DEF is this run's (MD5 ``11b8d502...``), beside the release run
+and the density deck. All six parts ended after 2 hours 6 minutes with no
+marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7535 s
+   pass deck: ran 862 KLayout rules; markers in .../signoff/drc_extra/drc
 
 The kit's density deck, with the command of R12, ran on the hand-off GDS
 of the release clone. It took 27 minutes and failed the same nine rules

@@ -136,8 +136,7 @@ Open, or met with a reservation:
   Metal4, Activ and TopMetal2 below their minimum, so the chip's fill must
   cover the block (R33, doc/integration.rst, section 7). The kit's extra
   DRC rules, which a release of this size leaves out, found nothing on the
-  layouts of releases 1.3 and 1.4 (R31, section 4); on release 1.5 they
-  are recorded in R33, section 4.
+  layouts of releases 1.3, 1.4 and 1.5 (R31 and R33, section 4).
 - The grid script's comment on overlapping via arrays is exact for
   TopVia1 only (R11).
 
