@@ -74,7 +74,7 @@ RTL.
 | IR drop | 2% at 1.25 times the heavier load; sign-off 1.09% at the workload | 7.81 mV of 24 mV | 7.42 mV of 24 mV | 8.88 mV of 24 mV (BIST, 255 mW, VDD); sign-off ir 0.266% of 1.09% | met |
 | Reset | no control output unknown after reset | none | none | none in 400 cycles (routed netlist) | met |
 | Macro ports | production test beyond BIST | all but weight A_MEN stuck at 1 | every pin, weight A_MEN stuck at 1 through shift only | every functional pin, both stuck-at values; weight A_MEN stuck at 1 through shift only, B2's A_MEN stuck at 1 only without the shift accesses | met in part |
-| DRC, LVS | no marker, clean LVS | clean | clean | no marker from the deck's 590 rules; LVS clean | met |
+| DRC, LVS | no marker, clean LVS | clean | clean | no marker from the deck's 590 rules, nor from its 862 with the extra rules; LVS clean | met |
 | Sign-off | SIGNOFF PASS, nothing pending | 30 checks | 30 checks | SIGNOFF PASS, 30 checks; nothing pending | met |
 
 The targets of the recovery, on each release run's parasitics:
