@@ -8,6 +8,7 @@
 # both loaded the fast figures would take slow delays. Exits 1 on failure.
 
 source flow/settings.tcl
+source flow/procs.tcl
 
 foreach name {CLOCK_ODB CLOCK_SPEF CLOCK_CORNER} {
   if {![info exists ::env($name)]} {
@@ -33,18 +34,17 @@ set_propagated_clock [all_clocks]
 # Arrivals
 # ======================================================================
 
-# Late arrival of the rising transition at a clock pin, less the time of
-# the clock edge that causes it, in ns, or its midway arrival between
-# early and late. Every register here takes the rising transition at its
-# pin, and one behind an inverter gets it from the clock's fall, half a
-# period on.
-proc clock_arrival {pin clock {which late}} {
+# Late and midway arrival of the rising transition at a clock pin, less
+# the time of the clock edge that causes it, in ns. The midway arrival
+# lies between early and late. Every register here takes the rising
+# transition at its pin, and one behind an inverter gets it from the
+# clock's fall, half a period on.
+proc clock_arrival {pin clock} {
   with_output_to_variable text {report_arrival -digits 6 $pin}
   set number {[0-9]+\.[0-9]+}
   foreach {edge shift} [list {\^} 0.0 v [expr {[get_property [get_clocks $clock] period] / 2.0}]] {
     if {[regexp "\\($clock $edge\\) r ($number):($number)" $text match early late]} {
-      set time [expr {$which eq "late" ? $late : ($early + $late) / 2.0}]
-      return [expr {$time - $shift}]
+      return [list [expr {$late - $shift}] [expr {($early + $late) / 2.0 - $shift}]]
     }
   }
   puts "CLOCK FAIL: no $clock arrival at [get_full_name $pin]: $text"
@@ -52,11 +52,13 @@ proc clock_arrival {pin clock {which late}} {
 }
 
 proc late_arrival {pin clock} {
-  clock_arrival $pin $clock late
+  lindex [clock_arrival $pin $clock] 0
 }
 
-proc arrivals {pins clock {which late}} {
-  lmap pin $pins {clock_arrival $pin $clock $which}
+# Late and midway arrivals of a list of pins, as two lists
+proc arrivals {pins clock} {
+  set pairs [lmap pin $pins {clock_arrival $pin $clock}]
+  list [lmap pair $pairs {lindex $pair 0}] [lmap pair $pairs {lindex $pair 1}]
 }
 
 proc spread {values} {
@@ -85,7 +87,7 @@ foreach clock {clk tck} {
       lappend pins $pin
     }
   }
-  set registers [arrivals $pins $clock]
+  lassign [arrivals $pins $clock] registers register_midways
   if {[llength $registers] == 0} {
     puts "CLOCK FAIL: no register clock pin of $clock"
     exit 1
@@ -96,14 +98,11 @@ foreach clock {clk tck} {
   # The offsets count between midway arrivals, as the tree stage and the
   # port budgets count them. The late figures are 5% higher.
   if {$clock eq "clk"} {
-    lassign [spread [arrivals $pins clk midway]] - register_midway -
-    set groups [list macros $macro_pins]
-    foreach {kind master} [list basis $BASIS_MASTER weight $WEIGHT_MASTER] {
-      lappend groups $kind [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master"] -filter "name == A_CLK"]
-    }
-    foreach {kind group} $groups {
-      lassign [spread [arrivals $group clk]] group_low group_mean group_high
-      lassign [spread [arrivals $group clk midway]] - group_midway -
+    lassign [spread $register_midways] - register_midway -
+    foreach {kind group} [list macros $macro_pins basis [macro_clock_pins basis] weight [macro_clock_pins weight]] {
+      lassign [arrivals $group clk] group_late group_midways
+      lassign [spread $group_late] group_low group_mean group_high
+      lassign [spread $group_midways] - group_midway -
       puts [format "CLOCK %-4s %-5s %-9s %6d  insertion min %.3f mean %.3f max %.3f ns  offset %.3f ns midway, %.3f ns late" \
         $clock $corner $kind [llength $group] $group_low $group_mean $group_high \
         [expr {$register_midway - $group_midway}] [expr {$mean - $group_mean}]]
