@@ -27,7 +27,8 @@ clone of that commit, in a new build folder beside the lock, gave
 record checks among the 30, and every project check and bad twin and the
 hand-off check passed (runs/r33_release.rst,
 runs/r33_signoff_excerpt.txt). Later commits change only runs/, doc/,
-tb/pending, tools/README.rst and this file.
+tb/pending, tools/README.rst, this file and scripts/clock_figures.tcl,
+whose output on the release run's parasitics is unchanged.
 
 Release 1.5 has the frozen RTL and four changes to the layout scripts
 (runs/r32_routing_margin.rst, doc/plan.rst, sections 8.2, 9.3 and 10.2,
