@@ -15,6 +15,7 @@ module cfg_regs
   input  logic [2*SAMPLE_W-1:0]                     s1_data,
 
   // Pending set
+  output logic                                      commit,
   output logic                                      pending_valid,
   output logic [SET_W-1:0]                          pending_set,
   input  logic                                      take_pending,
@@ -33,7 +34,6 @@ module cfg_regs
   localparam logic [TAPER_W-1:0] TAPER_ONE = TAPER_W'(1) << (TAPER_W - 1);
 
   logic                                      config_word;
-  logic                                      commit;
   logic [TAPER_W-1:0]                        taper_word;
 
   logic [CARRIER_W-1:0]                      staging_carrier;

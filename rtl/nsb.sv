@@ -71,6 +71,7 @@ module nsb
   );
 
   // Configuration sets
+  logic                                     commit;
   logic                                     pending_valid;
   logic [SET_W-1:0]                         pending_set;
   logic                                     take_pending;
@@ -88,6 +89,7 @@ module nsb
     .s1_tag         (s1_tag),
     .s1_bin         (s1_bin),
     .s1_data        (s1_data),
+    .commit         (commit),
     .pending_valid  (pending_valid),
     .pending_set    (pending_set),
     .take_pending   (take_pending),
@@ -112,6 +114,7 @@ module nsb
   logic [MACROS-1:0]         bist_fail;
 
   // Solver
+  logic                                          swap;
   logic                                          shadow_complete;
   logic                                          refresh_done;
   logic [SET_W-1:0]                              refresh_set;
@@ -130,6 +133,7 @@ module nsb
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
+    .commit          (commit),
     .pending_valid   (pending_valid),
     .take_pending    (take_pending),
     .run_valid       (run_valid),
@@ -138,6 +142,7 @@ module nsb
     .run_null_count  (run_null_count),
     .run_delay       (run_delay),
     .run_taper       (run_taper),
+    .swap            (swap),
     .shadow_complete (shadow_complete),
     .refresh_done    (refresh_done),
     .refresh_set     (refresh_set),
@@ -209,6 +214,7 @@ module nsb
     .weight_wdata    (weight_wdata),
     .refresh_done    (refresh_done),
     .refresh_set     (refresh_set),
+    .swap            (swap),
     .shadow_complete (shadow_complete),
     .active_set      (active_set),
     .bist_hold       (bist_hold),

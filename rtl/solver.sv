@@ -12,6 +12,7 @@ module solver
   input  logic                                      scan_en,
 
   // Sets
+  input  logic                                      commit,
   input  logic                                      pending_valid,
   output logic                                      take_pending,
   input  logic                                      run_valid,
@@ -22,6 +23,7 @@ module solver
   input  logic [ELEMENTS-1:0][TAPER_W-1:0]          run_taper,
 
   // Banks and BIST
+  input  logic                                      swap,
   input  logic                                      shadow_complete,
   output logic                                      refresh_done,
   output logic [SET_W-1:0]                          refresh_set,
@@ -64,11 +66,13 @@ module solver
   ) u_ctrl (
     .clk             (clk),
     .rst_n           (rst_n),
+    .commit          (commit),
     .pending_valid   (pending_valid),
     .take_pending    (take_pending),
     .run_valid       (run_valid),
     .run_set         (run_set),
     .run_null_count  (run_null_count),
+    .swap            (swap),
     .shadow_complete (shadow_complete),
     .bist_hold       (bist_hold),
     .refresh_done    (refresh_done),

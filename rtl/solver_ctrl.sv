@@ -11,6 +11,7 @@ module solver_ctrl
   input  logic                                      rst_n,
 
   // Sets
+  input  logic                                      commit,
   input  logic                                      pending_valid,
   output logic                                      take_pending,
   input  logic                                      run_valid,
@@ -18,6 +19,7 @@ module solver_ctrl
   input  logic [1:0]                                run_null_count,
 
   // Banks and BIST
+  input  logic                                      swap,
   input  logic                                      shadow_complete,
   input  logic                                      bist_hold,
   output logic                                      refresh_done,
@@ -218,11 +220,13 @@ module solver_ctrl
   logic       starting;
   logic       running;
   logic       marking;
+  logic       busy;
   logic       resume;
   logic [8:0] next_bin;
   logic       idle;
   logic       go_take;
   logic       go_rerun;
+  logic       take_next;
   logic       finished;
   logic       dispatch;
 
@@ -232,22 +236,30 @@ module solver_ctrl
   assign go_take  = idle && !bist_hold && pending_valid && !shadow_complete;
   assign go_rerun = idle && !bist_hold && resume && !pending_valid && run_valid;
 
+  // The take copies pending in the cycle of the decision. A commit on the
+  // beat after a commit or a swap then lands behind the set being taken.
+  assign take_pending = go_take;
+
+  // A commit to an idle block, or a swap with a set to start, is taken at
+  // the next edge
+  assign take_next = (commit && idle && !shadow_complete) || (swap && (commit || pending_valid));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_q       <= 1'b0;
-      take_pending <= 1'b0;
-      starting     <= 1'b0;
-      running      <= 1'b0;
-      marking      <= 1'b0;
-      resume       <= 1'b0;
-      next_bin     <= '0;
+      hold_q   <= 1'b0;
+      starting <= 1'b0;
+      running  <= 1'b0;
+      marking  <= 1'b0;
+      busy     <= 1'b0;
+      resume   <= 1'b0;
+      next_bin <= '0;
     end else begin
-      hold_q       <= bist_hold;
-      take_pending <= go_take;
+      hold_q <= bist_hold;
       if (bist_hold) begin
         starting <= 1'b0;
         running  <= 1'b0;
         marking  <= 1'b0;
+        busy     <= 1'b0;
         resume   <= 1'b1;
         next_bin <= '0;
       end else begin
@@ -264,6 +276,11 @@ module solver_ctrl
         if (marking && shadow_complete) begin
           marking <= 1'b0;
         end
+        if (go_take || go_rerun || take_next) begin
+          busy <= 1'b1;
+        end else if (marking && shadow_complete) begin
+          busy <= 1'b0;
+        end
         if (go_take || go_rerun || (idle && !pending_valid && !run_valid)) begin
           resume <= 1'b0;
         end
@@ -271,7 +288,9 @@ module solver_ctrl
     end
   end
 
-  assign refresh_busy = running;
+  // STATUS shows a refresh from the edge before its take until its bank is
+  // marked complete, so a pending set is never seen beside an idle solver.
+  assign refresh_busy = busy;
 
   // ====================================================================
   // Contexts and scoreboard
@@ -927,6 +946,11 @@ module solver_ctrl
       || (context_valid[l][read_context[l]] && context_bin[l][read_context[l]] == read_bin[l]
           && !basis_busy[l][read_context[l]][read_vector[l]]));
   end
+
+  // Outside BIST and its last cycle, a pending set waits only behind a
+  // refresh or a complete bank
+  assert property (@(posedge clk) disable iff (!rst_n || bist_hold || hold_q)
+    !pending_valid || busy || shadow_complete);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -175,7 +175,10 @@ module tap
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The instruction, test_mode and the BIST request change on the falling
+  // edge inside Update-IR, Update-DR and Test-Logic-Reset, as IEEE 1149.1
+  // asks, so that they act even when tck stops low in that state.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_q <= IR_IDCODE;
     end else if (state_q == TEST_LOGIC_RESET) begin
@@ -242,7 +245,7 @@ module tap
   end
 
   // BIST_CTRL writes are refused while the clk domain is in reset
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       test_mode_q    <= 1'b0;
       bist_request_q <= 1'b0;

@@ -34,6 +34,7 @@ module weight_mem
   input  logic [SET_W-1:0]                            refresh_set,
 
   // Bank state
+  output logic                                        swap,
   output logic                                        shadow_complete,
   output logic [SET_W-1:0]                            active_set,
 
@@ -52,7 +53,6 @@ module weight_mem
 
   localparam int BANKS = WEIGHT_MACROS / ELEMENTS;
 
-  logic                                   swap;
   logic [SET_W-1:0]                       next_set;
   logic [SET_W-1:0]                       shadow_set;
   logic                                   active_bank;
