@@ -47,7 +47,7 @@ margin, limit or test.
    DR-03 Medium   Commits that arrive faster than a  As DR-02. The running refresh      Bench run with commits at
                   refresh abandon each refresh, so   finishes, and a commit reaches the intervals shorter than a refresh,
                   no swap ever happens.              output within two refresh times    checking that swaps still occur
-                                                     and a frame.                       and measuring the delay.
+                                                     and two frames.                    and measuring the delay.
 
    DR-04 High     With a phase of (k - 128) d, every Phase ((c + k - 128) d) mod 2^24   Bench and model case at bins 127,
                   direction has phase 0 at bin 128.  with a 16-bit carrier register c   128 and 129 with nulls and a

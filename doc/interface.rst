@@ -136,6 +136,7 @@ below.
    Write to a register after a commit               Changes staging only. The committed set keeps its values
    Commit while a refresh runs                      Held as pending. The running refresh finishes with its own set
    Commit while a complete bank waits for its swap  Held as pending until the swap
+   Commit on a frame beat that swaps                The commit is taken first: it replaces a pending set, and the swap starts the refresh of the committed set
    Two commits before the first is taken            The later replaces the earlier, which is never used
    Commit of set 0                                  Ignored
    Refresh completes in the cycle of a frame beat   The swap waits for the next frame beat
@@ -166,8 +167,8 @@ active and one shadow. Each bank has a complete mark and a set number.
    number. A pending set then starts its refresh into the new shadow bank.
 4. The active bank is never written.
 
-A new commit therefore reaches the output within two refresh times and one
-frame. After ``rst_n`` both banks are unmarked and the outputs are zero with
+A new commit therefore reaches the output within two refresh times and two
+frames. After ``rst_n`` both banks are unmarked and the outputs are zero with
 ``out_set`` 0 until the first swap.
 
 Starting memory BIST abandons any refresh, clears every bin in flight and
@@ -245,8 +246,8 @@ manufacturer field at integration.
    ======== =============== ====================================================
    3:0      active_set      Set number of the active bank, 0 for none
    4        complete        The shadow bank is complete and waits for a frame
-   5        refresh         A refresh runs
-   6        pending         A committed set waits for its refresh
+   5        refresh         A refresh has started or starts at the next edge, and its bank is not yet complete
+   6        pending         A committed set waits for its refresh, behind a refresh, a complete bank or a BIST run
    9:7      dropped         Null n+1 was dropped in some bin of the last finished refresh
    10       saturated       An output component has been clipped since ``rst_n``
    11       core_reset      The ``clk`` domain is in reset
@@ -268,10 +269,18 @@ element e.
 
 A run is started by writing 1 to BIST_CTRL while BIST_STATUS ack reads 0, and
 by waiting for ack, busy and then done. The run takes at most 10,000 ``clk``
-cycles from the Update-DR that raises the request to done. It runs only on a
-rising edge of the request as seen by ``clk``, so the request is written 0
-before the next run. A request that is high when ``rst_n`` ends starts no run.
-While the run lasts, ``test_mode`` must be 0.
+cycles from the Update-DR that raises the request to the Capture-DR of the
+first BIST_STATUS read that shows done. It runs only on a rising edge of the
+request as seen by ``clk``, so the request is written 0 before the next run.
+A request that rises while a run is busy is ignored and starts no run after
+it. A request that falls during a run does not stop it. A request that is
+high when ``rst_n`` ends starts no run. While the run lasts, ``test_mode``
+must be 0.
+
+BIST_CTRL and SCAN_CTRL take a new value at the falling ``tck`` edge in
+Update-DR. A rising request starts the run within four ``clk`` cycles of
+that edge. Capture-DR takes each read-only field as the ``clk`` side held it
+two ``tck`` periods earlier.
 
 6. Resets
 =========
@@ -282,13 +291,15 @@ While the run lasts, ``test_mode`` must be 0.
 ``rst_n`` resets every ``clk``-domain register at once, and is released
 inside through a two-stage synchronizer. Its minimum length is 200 ns, which
 is four ``tck`` periods, so that the TAP's synchronized ``core_reset`` flag
-is set and BIST_CTRL writes are refused, and 26 ``clk`` periods. The first beat
-accepted after a reset is the one sampled at the third rising edge of ``clk``
-after ``rst_n`` rises; earlier beats are ignored, with the outputs low. A core
-reset alone leaves the TAP's registers, ``test_mode`` and the BIST request as
-they are. It abandons a BIST run, which reads back as not done and not
-passed. In test mode (``test_mode`` 1) the synchronizer is bypassed and
-``rst_n`` drives the ``clk``-domain resets directly.
+is set and BIST_CTRL writes are refused, and 26 ``clk`` periods. In mission
+mode the first beat accepted after a reset is the one sampled at the third
+rising edge of ``clk`` after ``rst_n`` rises; earlier beats are ignored, with
+the outputs low. A core reset alone leaves the TAP's registers,
+``test_mode`` and the BIST request as they are. It abandons a BIST run,
+which reads back as not done and not passed. In test mode (``test_mode`` 1) the synchronizer is bypassed and
+``rst_n`` drives the ``clk``-domain resets directly, and the first beat
+accepted is the one sampled at the first rising edge of ``clk`` after
+``rst_n`` rises.
 
 6.2 TAP reset
 -------------
@@ -310,5 +321,6 @@ In test mode every ``clk``-domain flip-flop is on one of 16 chains from
 25 MHz. The TAP's registers are not on the chains. ``scan_en`` must be 0
 outside test mode. While ``scan_en`` is 1 every macro's enables are held low;
 in capture (``scan_en`` 0) the macros' functional ports work, so capture
-patterns can write and read them. ``A_BIST_EN`` is held low throughout test
+patterns can write and read them. In capture the block works as in mission
+mode, apart from the reset path of section 6.1. ``A_BIST_EN`` is held low throughout test
 mode. The chain order is written at layout and delivered with the netlist.

@@ -259,7 +259,9 @@ then comes T + 8 cycles after the commit beat, and ``refresh_cycles`` is T
 with no wait for a frame start. The figures hold after ``rst_n`` and after an
 earlier refresh has been swapped in. A commit while a refresh runs, a
 complete bank waits or BIST runs starts its refresh later (interface
-document, section 4), so T holds for commits to an idle block only.
+document, section 4), so T holds for commits to an idle block only. A
+refresh that starts at a swap takes T from the swap beat, and one that
+starts when a BIST run ends is complete at most T cycles after done is set.
 
 5. Memories
 ===========
@@ -1112,8 +1114,8 @@ lower level.
 
 The RTL is frozen at commit 57ef775, the last commit that changed rtl/.
 From then on an RTL change needs a reason from a report, a review or a
-failing test, and is listed in this section with that reason. Two changes
-have been made since. They are listed below.
+failing test, and is listed in this section with that reason. The changes
+made since are listed below.
 
 ========= ============================================ ==========================================
 Commit    Change                                       Reason
@@ -1131,6 +1133,19 @@ e666d43   The BIST controller's clock gate also stays  The workload run failed f
                                                        register away from its reset value
                                                        with the phase idle got no clock edge.
                                                        From reset the block behaves as before.
+d60bed3   The refresh start copies pending into        A commit on the beat after a commit to
+          running in the cycle of its decision, not    an idle block, or after the frame beat
+          one cycle later. STATUS refresh is a         that swaps, replaced the set being
+          register set at the edge before a take and   started, which was then lost (bench
+          cleared when the bank is marked complete     run commits). STATUS read pending 1
+                                                       with refresh and complete 0. The
+                                                       refresh time T is unchanged.
+d60bed3   The instruction register, ``test_mode`` and  They changed on the rising edge that
+          the BIST request take the falling ``tck``    leaves Update-IR, Update-DR and
+          edge inside Update-IR, Update-DR and         Test-Logic-Reset, so with ``tck``
+          Test-Logic-Reset                             stopped low nothing took effect, against
+                                                       IEEE Std 1149.1, clause 6 (bench run
+                                                       bist).
 ========= ============================================ ==========================================
 
 The outline is fixed with the RTL at 3,009.6 by 1,882.44 um (5.665 mm2),
