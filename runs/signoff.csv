@@ -1,19 +1,19 @@
 name,figure,value
-nsb,bench_bist_cycles,9276
+nsb,bench_bist_cycles,9275
 nsb,bench_latency_cycles,8
 nsb,bench_refresh_cycles,20225
 nsb,bench_solver_lanes,2
-nsb,cell_area_um2,1.96143e+06
+nsb,cell_area_um2,1.94787e+06
 nsb,core_area_um2,5.5912e+06
 nsb,die_area_um2,5.66539e+06
 nsb,excepted_endpoints,9248
 nsb,exceptions,20
-nsb,hold_slack_ns,0.112812
+nsb,hold_slack_ns,0.11151
 nsb,max_delays_ns,17.692
 nsb,period_ns,7.692
-nsb,power_mw,179.361
+nsb,power_mw,179.243
 nsb,refresh_lane_cycles,40450
-nsb,setup_slack_ns,1.06065
-nsb,synth_cells,101455
-nsb,timed_endpoints,140643
-nsb,wire_length_um,7.38837e+06
+nsb,setup_slack_ns,0.723644
+nsb,synth_cells,101194
+nsb,timed_endpoints,140655
+nsb,wire_length_um,7.6237e+06
