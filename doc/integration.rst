@@ -120,7 +120,7 @@ register. The macros' clock pins sit on two early branches of the ``clk``
 tree, one for the basis and one for the weight macros (specification,
 section 10). The insertion delays below, in ns, are the late arrivals from
 the pin, with the 5% late derate, on the routed layout with the parasitics
-of sign-off run R33 (``make excerpts``). Skew is the spread of the
+of the sign-off run of R36 (``make excerpts``). Skew is the spread of the
 arrivals over all registers of the clock. The offsets are counted between
 midway arrivals, which are the arrivals without the derates.
 
@@ -131,12 +131,12 @@ midway arrivals, which are the arrivals without the derates.
                                                 skew         basis,       basis,
                                                              weight       weight
    ======= ======= ============================ ============ ============ ============
-   ``clk`` slow    3.036 (2.918 to 3.174)       0.256        1.428,       1.514,
-                                                             1.592        1.360
-   ``clk`` fast    1.261 (1.215 to 1.326)       0.112        0.589,       0.630,
-                                                             0.674        0.550
-   ``tck`` slow    0.945 (0.928 to 0.972)       0.045
-   ``tck`` fast    0.405 (0.392 to 0.428)       0.036
+   ``clk`` slow    2.963 (2.844 to 3.115)       0.271        1.343,       1.525,
+                                                             1.512        1.367
+   ``clk`` fast    1.254 (1.178 to 1.336)       0.158        0.551,       0.658,
+                                                             0.640        0.575
+   ``tck`` slow    0.761 (0.745 to 0.798)       0.053
+   ``tck`` fast    0.306 (0.299 to 0.338)       0.039
    ======= ======= ============================ ============ ============ ============
 
 The port budgets of section 5 count from the mean arrival at the block's
@@ -146,9 +146,9 @@ than the channelizer's and the synthesis bank's register clocks by the mean
 register insertion delay above, at both corners, or the chip's timing must
 be closed with the Liberty views or the SPEF, which include it. The same
 holds for ``tck`` against the chip's TAP. At the port registers the skew
-is smaller than over all registers: 0.135 ns at slow and 0.052 ns at fast
-on ``clk``, and 0.017 and 0.021 ns on ``tck`` (sign-off run R33, ``clocks``
-check).
+is smaller than over all registers: 0.140 ns at slow and 0.048 ns at fast
+on ``clk``, and 0.034 and 0.009 ns on ``tck`` (sign-off run of R36,
+``clocks`` check).
 
 4. Supply
 =========
@@ -174,7 +174,7 @@ The block holds its static drop, from the taps inward, to 2% of the supply
 at 1.25 times its heavier load (specification, section 11). The chip's
 drop up to the taps adds to it and belongs to the chip's budget. The
 drops below are the project's own analysis of both loads (``make
-ir-both``) on the routed netlist of R33, with the six tap pins of
+ir-both``) on the routed netlist of R36, with the six tap pins of
 each rail as the only sources.
 
 .. table:: Static drop at 1.25 times each load
@@ -182,16 +182,16 @@ each rail as the only sources.
    ========== ========== ========= ========= ===========
    Load       Power      VDD       VSS       Limit
    ========== ========== ========= ========= ===========
-   Streaming  173.9 mW   8.61 mV   5.75 mV   24.0 mV (2%)
-   BIST       254.7 mW   8.88 mV   5.99 mV   24.0 mV (2%)
+   Streaming  173.4 mW   11.29 mV  6.98 mV   24.0 mV (2%)
+   BIST       254.2 mW   11.56 mV  7.21 mV   24.0 mV (2%)
    ========== ========== ========= ========= ===========
 
 Memory BIST on all 22 macros is the heavier load. The current that each tap
 pin carries with BIST running is listed below for one block, from the same
 analysis. When both copies run BIST together, as a chip-level memory test
-will, the chip's grid feeds two such sets of taps, 424.6 mA on each rail at
-the load and 530.7 mA at 1.25 times. The largest current of one tap pin is
-49.5 mA at 1.25 times, on the VSS pin of the middle column at the south
+will, the chip's grid feeds two such sets of taps, 423.7 mA on each rail at
+the load and 529.7 mA at 1.25 times. The largest current of one tap pin is
+49.0 mA at 1.25 times, on the VDD pin of the middle column at the north
 edge.
 
 .. table:: Tap current with BIST on all 22 macros, one block
@@ -199,19 +199,19 @@ edge.
    ====== ====== ============= =========== ======================
    Rail   Edge   Centre x (um) At the load At 1.25 times the load
    ====== ====== ============= =========== ======================
-   VDD    south  478.7         29.33 mA    36.66 mA
-   VDD    north  478.7         30.28 mA    37.85 mA
-   VDD    south  1,481.8       37.47 mA    46.84 mA
-   VDD    north  1,481.8       39.16 mA    48.95 mA
-   VDD    south  2,484.9       38.52 mA    48.15 mA
-   VDD    north  2,484.9       37.52 mA    46.90 mA
-   VSS    south  524.7         30.05 mA    37.56 mA
-   VSS    north  524.7         30.95 mA    38.69 mA
-   VSS    south  1,527.8       39.63 mA    49.54 mA
-   VSS    north  1,527.8       39.06 mA    48.82 mA
-   VSS    south  2,530.9       36.28 mA    45.35 mA
+   VDD    south  478.7         30.55 mA    38.18 mA
+   VDD    north  478.7         29.03 mA    36.29 mA
+   VDD    south  1,481.8       36.96 mA    46.21 mA
+   VDD    north  1,481.8       39.19 mA    48.99 mA
+   VDD    south  2,484.9       38.60 mA    48.25 mA
+   VDD    north  2,484.9       37.53 mA    46.91 mA
+   VSS    south  524.7         31.34 mA    39.17 mA
+   VSS    north  524.7         29.69 mA    37.11 mA
+   VSS    south  1,527.8       39.01 mA    48.77 mA
+   VSS    north  1,527.8       39.10 mA    48.87 mA
+   VSS    south  2,530.9       36.40 mA    45.50 mA
    VSS    north  2,530.9       36.32 mA    45.40 mA
-   Sum                         212.28 mA   265.35 mA
+   Sum                         211.86 mA   264.83 mA
    ====== ====== ============= =========== ======================
 
 5. Timing at the ports
@@ -273,7 +273,7 @@ The chip's test controller must keep to the rules below.
 
 While ``scan_en`` is 1 the macros' enables are held low, and in capture the
 macros' functional ports work, so capture patterns can write and read them.
-The 16 chains hold 975 or 976 scan flops each, with 30 lockup latches, and
+The 16 chains hold 975 or 976 scan flops each, with 33 lockup latches, and
 their order is delivered in ``nsb_scan_chains.txt`` (section 8). The TAP's
 registers are not on the chains.
 
@@ -309,7 +309,7 @@ A run is started and read through the TAP as follows.
 2. Write 1 to BIST_CTRL. The run counts from that Update-DR.
 3. Poll BIST_STATUS until done (bit 2) is 1. The run takes at most
    10,000 ``clk`` cycles, and done was read 9,308 cycles after the
-   request on the routed netlist of R33 (``make checks``).
+   request on the routed netlist of R36 (``make checks``).
 4. Read BIST_STATUS (26 bits) and BIST_FAIL (15 bits).
 5. Write 0 to BIST_CTRL before the next run, which starts only on a rising
    request.
@@ -375,7 +375,7 @@ as the constraints give ``scan_en`` (section 6.1). The at-speed set holds
 the inputs through both pulses, strobes no ``out_*`` pin and masks the
 first stage of every synchronizer at the second pulse.
 
-The sets generated on the released layout (run R34) are listed below.
+The sets generated on the released layout (run R36) are listed below.
 Test coverage counts the detected faults over all faults less the
 untestable ones, fault coverage over all faults, both on the collapsed
 fault list.
@@ -386,8 +386,8 @@ fault list.
    Set          Patterns Tester time   Test coverage  Fault coverage Collapsed
                                                                      faults
    ============ ======== ============= ============== ============== =============
-   Stuck-at     1,666    65.2 ms       98.41%         94.71%         615,843
-   At-speed     3,688    144.4 ms      89.07%         77.07%         690,334
+   Stuck-at     1,601    62.7 ms       98.41%         94.71%         616,032
+   At-speed     3,718    145.6 ms      89.04%         77.02%         689,234
    ============ ======== ============= ============== ============== =============
 
 Each count holds the flush pattern, and the stuck-at set the reset
@@ -403,27 +403,28 @@ below.
    ========================= ========= ========= =================================================
    Reason                    Stuck-at  At-speed  Cause
    ========================= ========= ========= =================================================
-   Macro port                5,335     4,238     A macro pin, or logic whose only load is one. It
+   Macro port                5,309     4,216     A macro pin, or logic whose only load is one. It
                                                  is observed only by a write and a read, which no
                                                  delivered pattern makes. The project's macro port
                                                  test exercises the functional pins in a test of
                                                  its own.
-   Unknown source            2,769     15,313    Shown only through a macro's read data or
+   Unknown source            2,784     15,337    Shown only through a macro's read data or
                                                  another unknown value
-   TAP                       813       546       ``tck``-domain logic that the setup does not show
+   TAP                       832       582       ``tck``-domain logic that the setup does not show
                                                  (status bits held in reset), and, at speed, the
                                                  whole ``tck`` domain
-   Clock                     0         42,634    Slow edges in the ``clk`` tree, not modelled
-   Lockup latch open         30        0         A lockup latch held open still shifts
-   Aborted                   488       2,539     The SAT step's conflict limit
+   Clock                     0         42,832    Slow edges in the ``clk`` tree, not modelled
+   Lockup latch open         33        0         A lockup latch held open still shifts
+   Aborted                   460       2,387     The SAT step's conflict limit
    ========================= ========= ========= =================================================
 
 7. Metal density
 ================
 
 The block is delivered without metal fill, and the sign-off command does
-not check density. The kit's density deck on the delivered GDS of the
-released layout (run R33, section 4) finds no layer over a maximum.
+not check density. The kit's density deck on the GDS of release 1.5's
+layout (run R33, section 4) found no layer over a maximum; it was not run
+on the layout of release 1.7, whose scripts and outline are the same.
 Metal1 to Metal4, Activ and TopMetal2 are below their global minimum, and
 Metal2, Metal3 and Metal4 are also below 25% in 26, 23 and 24 of the
 800 um windows inside the block, down to 6.5% on Metal4 in release 1.2. The chip's
