@@ -183,6 +183,15 @@ atpg-injection``).
    FAULTS 200 planted, 200 with mismatches
    FAULTS 200 planted, 200 with mismatches
 
+50 faults of the stuck-at set's ND and AB classes, drawn with seed 1 and
+each planted alone under the whole set (``make atpg-undetected``, six
+runs side by side, 58 minutes), gave no mismatch, so no disagreement with
+the generator's own simulation was found.
+
+.. code-block:: text
+
+   50 of 50 without mismatches
+
 6. Not run
 ==========
 
