@@ -948,9 +948,10 @@ module solver_ctrl
   end
 
   // Outside BIST and its last cycle, a pending set waits only behind a
-  // refresh or a complete bank
-  assert property (@(posedge clk) disable iff (!rst_n || bist_hold || hold_q)
-    !pending_valid || busy || shadow_complete);
+  // refresh or a complete bank. The BIST terms stay in the sampled body,
+  // since a disable term is read after the edge's own updates.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !pending_valid || busy || shadow_complete || bist_hold || hold_q);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
