@@ -1146,6 +1146,11 @@ d60bed3   The instruction register, ``test_mode`` and  They changed on the risin
           Test-Logic-Reset                             stopped low nothing took effect, against
                                                        IEEE Std 1149.1, clause 6 (bench run
                                                        bist).
+d4caaa8   The STATUS assertion of d60bed3 holds its    The second simulator reads a disable
+          BIST terms in its sampled body, not in its   clause after the edge's updates, and the
+          disable clause                               bist_stream run failed on the first
+                                                       cycle after BIST. Synthesis gives the
+                                                       same netlist.
 ========= ============================================ ==========================================
 
 The outline is fixed with the RTL at 3,009.6 by 1,882.44 um (5.665 mm2),

@@ -192,9 +192,34 @@ the generator's own simulation was found.
 
    50 of 50 without mismatches
 
-6. Not run
+6. Two-state starts
+===================
+
+After the release run, the nine bench runs were run in the second
+simulator from two-state random starts 1 to 32 of the design (288 runs,
+eight at a time, by hand with the options of ``make bench-two-state``).
+Every run of ``bist_stream`` failed on the STATUS assertion at
+134,237 ns, at the edge that ends the first cycle after BIST, while
+Verilator had passed it. That simulator reads a disable clause after the
+edge's own updates, as the language standard has it, so ``hold_q``, just
+fallen, no longer disabled the attempt. Commit d4caaa8 moves the BIST
+terms into the property's sampled body. After it, 288 of 288 runs pass,
+the nine Verilator runs pass, and the copy without the early set still
+fails the ``commits`` run on the assertion in both simulators. Synthesis
+of d4caaa8 gives the netlist of d60bed3 byte for byte (MD5
+``8d358995...``), so the layout is unchanged.
+
+.. table:: Second simulator, two-state starts 1 to 32
+
+   =============== ============================== =================
+   Run             d60bed3                        d4caaa8
+   =============== ============================== =================
+   bist_stream     0 of 32 pass (assertion)       32 of 32 pass
+   other eight     256 of 256 pass                256 of 256 pass
+   =============== ============================== =================
+
+7. Not run
 ==========
 
-The two-state random starts of ``make bench-two-state`` were not run on
-the mended RTL. The kit's extra DRC rules and its density deck were not
-run on the new layout.
+The kit's extra DRC rules and its density deck were not run on the new
+layout.

@@ -79,5 +79,6 @@ on the bad copies, as it must.
 ==========
 
 The kit's extra DRC rules and its density deck were not run on this
-layout. The two-state random starts of the bench were not run on the
-mended RTL.
+layout. The bench from two-state starts ran after this run and led to
+commit d4caaa8, which changes one assertion and leaves the netlist the
+same (R36, section 6).

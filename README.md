@@ -45,8 +45,9 @@ passed` with nothing pending, the lock and the record checks among the
 30, and every project check and bad twin, the pattern checks among them,
 and the hand-off check passed in 74 minutes (runs/r37_release.rst,
 runs/r37_signoff_excerpt.txt). CI passed its 15 steps from a clean clone
-with an empty home folder. Later commits change only runs/, doc/ and this
-file.
+with an empty home folder. Later commits change runs/, doc/ and this
+file, and one assertion in rtl/solver_ctrl.sv (d4caaa8), after which
+synthesis gives the same netlist byte for byte (R36, section 6).
 
 Earlier releases: 1.6 (R35, commit f78725f) added the logic test
 patterns to the layout of 1.5; 1.5 (R33, commit 947b0dc) widened the
@@ -106,8 +107,8 @@ with their plan, review, generator and tests, the specification, the
 review table, the reference model, the RTL at two lanes, frozen at commit
 57ef775 with the changes since listed in doc/plan.rst, section 13, the
 testbench (nine runs, mutants and coverage passing in the sign-off
-command; every run passed from two-state random starts 1 to 32 of the
-second simulator on the RTL of R25), the constraints of the four modes,
+command; all nine runs pass from two-state random starts 1 to 32 of the
+second simulator on the RTL of d4caaa8, R36), the constraints of the four modes,
 the flow from synthesis to GDS with timing met in every mode and corner
 and no router violation, the clock and hold targets of the recovery, the
 locked limits and the locked testbench of the latest lock, whose open-item
@@ -124,8 +125,9 @@ level.
 Open, or met with a reservation:
 - The routing margin: the last global route of the new layout leaves 3
   edges short of tracks, against none for release 1.5 at seed 1; detailed
-  routing ends with no violation (R36). The two-state bench starts 1 to
-  32 (`make bench-two-state`) were not run again on the mended RTL.
+  routing ends with no violation (R36).
+- `make bench-two-state` runs only the workload run; the other eight
+  runs from two-state starts were run by hand (R36, section 6).
 - The macro port test can't show a weight macro's A_MEN stuck at 1 in a
   capture edge, only through accesses in shift. Which basis enable is
   hidden, if any, moves with the chain order; on this netlist none is
