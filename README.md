@@ -28,8 +28,8 @@ with the layout scripts of release 1.5, unchanged (runs/r36_commit_and_tap.rst).
 - A commit on the beat after a commit to an idle block, or after the
   frame beat that swaps, replaced the set whose refresh was starting, and
   that set was lost. The refresh start now copies pending into running in
-  the cycle of its decision, and STATUS never shows a pending set beside an
-  idle solver. The refresh time T is unchanged.
+  the cycle of its decision, and outside BIST STATUS never shows a pending
+  set beside an idle solver. The refresh time T is unchanged.
 - The TAP's instruction register, `test_mode` and BIST request took the
   rising `tck` edge that leaves Update-IR, Update-DR and Test-Logic-Reset,
   so with `tck` stopped low in those states nothing took effect. They now
