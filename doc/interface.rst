@@ -296,10 +296,10 @@ mode the first beat accepted after a reset is the one sampled at the third
 rising edge of ``clk`` after ``rst_n`` rises; earlier beats are ignored, with
 the outputs low. A core reset alone leaves the TAP's registers,
 ``test_mode`` and the BIST request as they are. It abandons a BIST run,
-which reads back as not done and not passed. In test mode (``test_mode`` 1) the synchronizer is bypassed and
-``rst_n`` drives the ``clk``-domain resets directly, and the first beat
-accepted is the one sampled at the first rising edge of ``clk`` after
-``rst_n`` rises.
+which reads back as not done and not passed. In test mode (``test_mode``
+1) the synchronizer is bypassed and ``rst_n`` drives the ``clk``-domain
+resets directly, and the first beat accepted is the one sampled at the
+first rising edge of ``clk`` after ``rst_n`` rises.
 
 6.2 TAP reset
 -------------
@@ -322,5 +322,6 @@ In test mode every ``clk``-domain flip-flop is on one of 16 chains from
 outside test mode. While ``scan_en`` is 1 every macro's enables are held low;
 in capture (``scan_en`` 0) the macros' functional ports work, so capture
 patterns can write and read them. In capture the block works as in mission
-mode, apart from the reset path of section 6.1. ``A_BIST_EN`` is held low throughout test
-mode. The chain order is written at layout and delivered with the netlist.
+mode, apart from the reset path of section 6.1. ``A_BIST_EN`` is held low
+throughout test mode. The chain order is written at layout and delivered
+with the netlist.
