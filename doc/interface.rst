@@ -246,7 +246,7 @@ manufacturer field at integration.
    ======== =============== ====================================================
    3:0      active_set      Set number of the active bank, 0 for none
    4        complete        The shadow bank is complete and waits for a frame
-   5        refresh         A refresh has started or starts at the next edge, and its bank is not yet complete
+   5        refresh         A refresh runs. The bit can rise one cycle before the refresh starts, and falls one cycle after complete rises or when a BIST run abandons the refresh
    6        pending         A committed set waits for its refresh, behind a refresh, a complete bank or a BIST run
    9:7      dropped         Null n+1 was dropped in some bin of the last finished refresh
    10       saturated       An output component has been clipped since ``rst_n``
