@@ -38,6 +38,12 @@ build/stamps/%.sha: FORCE
 
 FORCE:
 
+# Results that a check makes for itself, outside the stages, are redone
+# the same way. $(call inputs_hash,FILES,WORDS) prints one hash of the
+# files' content and the words; a recipe keeps it in RESULT.inputs and
+# makes RESULT again when the file is missing or the hash differs.
+inputs_hash = { sha256sum $(1) && echo '$(2)'; } | sha256sum | cut -c1-64
+
 # ======================================================================
 # Stages
 # ======================================================================

@@ -74,20 +74,23 @@ atpg-test: $(ATPG)
 # ======================================================================
 
 # The netlist and chain order of the project's checks. A set is made again
-# only when the netlist, the order or the generator is newer.
+# only when the netlist, the order, the generator's sources or its
+# settings change.
 ATPG_SETS := stuck transition
 
 atpg: checks-netlist $(ATPG)
 	@test -r $(SCAN_ORDER) || { echo "no chain order at $(SCAN_ORDER)"; exit 1; }
 	@for set in $(ATPG_SETS); do \
 	  result=$(ATPG_OUT)/$$set/$$set.pat; \
-	  if [ -s $$result ] && [ $$result -nt $(CHECKS_NETLIST) ] && [ $$result -nt $(SCAN_ORDER) ] && \
-	     [ $$result -nt $(ATPG) ]; then continue; fi; \
+	  hash=$$($(call inputs_hash,$(CHECKS_NETLIST) $(SCAN_ORDER) $(ATPG_SOURCES),$(ATPG_CELLS) \
+	    $(ATPG_MACROS) $(ATPG_THREADS) $(ATPG_SEED))) || exit 1; \
+	  if [ -s $$result ] && [ "$$(cat $(ATPG_OUT)/$$set/inputs.sha 2>/dev/null)" = "$$hash" ]; then continue; fi; \
 	  rm -rf $(ATPG_OUT)/$$set && mkdir -p $(ATPG_OUT)/$$set; \
 	  echo "generating the $$set set into $(ATPG_OUT)/$$set"; \
 	  $(ATPG) $(ATPG_CELLS) $(ATPG_MACROS) --netlist $(CHECKS_NETLIST) --chains $(SCAN_ORDER) --set $$set \
 	    --threads $(ATPG_THREADS) --seed $(ATPG_SEED) --out $(ATPG_OUT)/$$set.part \
 	    > $(ATPG_OUT)/$$set.log 2>&1 || { tail -5 $(ATPG_OUT)/$$set.log; rm -rf $(ATPG_OUT)/$$set.part; exit 1; }; \
+	  echo $$hash > $(ATPG_OUT)/$$set.part/inputs.sha; \
 	  rm -rf $(ATPG_OUT)/$$set && mv $(ATPG_OUT)/$$set.part $(ATPG_OUT)/$$set; \
 	done
 	@for set in $(ATPG_SETS); do grep -E '^(test coverage|patterns )' $(ATPG_OUT)/$$set/$${set}_report.txt; done

@@ -44,18 +44,21 @@ checks-bad: scan-shift-bad bist-netlist-bad reset-x-bad ir-both-bad latency-bad 
 
 # The layout and the chain order are read, never made: a check must not
 # start the layout stages, so the netlist is rewritten here only when the
-# layout is newer
+# layout or the scripts that write it change
+CHECKS_NETLIST_INPUTS := $(CHECKS_DEF) scripts/write_netlist.tcl flow/physical_cells.tcl
+
 checks-netlist:
 	@test -r $(CHECKS_DEF) || { echo "no layout at $(CHECKS_DEF)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
-	@if [ ! -s $(CHECKS_NETLIST) ] || [ $(CHECKS_DEF) -nt $(CHECKS_NETLIST) ] || \
-	    [ scripts/write_netlist.tcl -nt $(CHECKS_NETLIST) ] || \
-	    [ flow/physical_cells.tcl -nt $(CHECKS_NETLIST) ]; then \
+	@hash=$$($(call inputs_hash,$(CHECKS_NETLIST_INPUTS),$(OPENROAD))) || exit 1; \
+	if [ ! -s $(CHECKS_NETLIST) ] || [ "$$(cat $(CHECKS_NETLIST).inputs 2>/dev/null)" != "$$hash" ]; then \
 	  echo "writing $(CHECKS_NETLIST) from $(CHECKS_DEF)"; \
+	  rm -f $(CHECKS_NETLIST).inputs; \
 	  NETLIST_DEF=$(CHECKS_DEF) NETLIST_OUT=$(CHECKS_NETLIST) $(OPENROAD) -no_init -no_splash -threads 4 \
 	    -exit scripts/write_netlist.tcl > $(CHECKS_DIR)/netlist.log 2>&1 \
 	    || { tail -20 $(CHECKS_DIR)/netlist.log; rm -f $(CHECKS_NETLIST); exit 1; }; \
 	  grep -v '^\[INFO' $(CHECKS_DIR)/netlist.log; \
+	  echo $$hash > $(CHECKS_NETLIST).inputs; \
 	fi
 
 # ======================================================================
@@ -150,15 +153,20 @@ IR_VCD    := $(IR_DIR)/workload.vcd
 IR_SCOPE  := workload_window/bench/dut
 IR_TIMEOUT ?= 3600
 
-# The window is simulated again whenever the netlist is newer
+# The window is simulated again whenever the netlist or the bench changes
+IR_VCD_INPUTS := $(CHECKS_NETLIST) rtl/nsb_pkg.sv tb/nsb_tb.sv tests/power/workload_window.sv
+
 ir-both: checks-netlist
 	@mkdir -p $(IR_DIR)
-	@if [ ! -s $(IR_VCD) ] || [ $(CHECKS_NETLIST) -nt $(IR_VCD) ]; then \
+	@hash=$$($(call inputs_hash,$(IR_VCD_INPUTS),$(IR_WINDOW))) || exit 1; \
+	if [ ! -s $(IR_VCD) ] || [ "$$(cat $(IR_VCD).inputs 2>/dev/null)" != "$$hash" ]; then \
 	  echo "simulating the workload window into $(IR_VCD)"; \
+	  rm -f $(IR_VCD).inputs; \
 	  $(call checks_sim,workload_window,$(MODELS) $(CHECKS_NETLIST) rtl/nsb_pkg.sv tb/nsb_tb.sv \
 	    tests/power/workload_window.sv,$(IR_DIR)/workload.log,+test=workload +seed=1 +period_ns=7.692 \
 	    +vcd=$(IR_VCD) $(IR_WINDOW)) || { tail -20 $(IR_DIR)/workload.log; rm -f $(IR_VCD); exit 1; }; \
 	  grep -q '^WINDOW DONE' $(IR_DIR)/workload.log || { tail -20 $(IR_DIR)/workload.log; rm -f $(IR_VCD); exit 1; }; \
+	  echo $$hash > $(IR_VCD).inputs; \
 	fi
 	IR_DEF=$(CHECKS_DEF) IR_VCD=$(IR_VCD) IR_SCOPE=$(IR_SCOPE) IR_DIR=$(IR_DIR) \
 	  timeout $(IR_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/ir_both.tcl > $(IR_DIR)/ir.log 2>&1; \
