@@ -139,7 +139,7 @@ below.
    Commit on a frame beat that swaps                The commit is taken first: it replaces a pending set, and the swap starts the refresh of the committed set
    Two commits before the first is taken            The later replaces the earlier, which is never used
    Commit of set 0                                  Ignored
-   Refresh completes in the cycle of a frame beat   The swap waits for the next frame beat
+   Frame beat at the end of a refresh               A frame beat sampled at the edge that marks the bank complete swaps, and one sampled an edge earlier does not. These are the beats T and T-1 cycles after the commit beat to an idle block, or after the swap beat that starts a pending set (plan section 4.3)
    Frame beat while no bank is complete             No swap
    ``in_frame`` on a configuration word             Swap at that beat, ``out_frame`` 8 cycles later with ``out_valid`` low
    BIST started during streaming                    Streaming continues at the same latency with ``out_set`` 0 and ``out_data`` 0
@@ -158,25 +158,30 @@ start fills from pending in one cycle. The weights live in two banks, one
 active and one shadow. Each bank has a complete mark and a set number.
 
 1. A commit copies staging into pending with its set number. If no refresh
-   runs and no complete bank waits, a refresh of it starts at once.
+   runs, no complete bank waits and no BIST run is in progress, a refresh
+   of it starts at once.
 2. A refresh computes the weights of bins 0 to 255 of the running set into
-   the shadow bank, and always runs to its end. When all 256 bins are
-   written, the shadow bank is marked complete with the set number.
-3. At the next beat with ``in_frame`` high, the banks swap: that beat and
-   every later one read the new active bank, and ``out_set`` shows its set
+   the shadow bank. A commit never stops it, and only a BIST run or
+   ``rst_n`` ends it early. When all 256 bins are written, the shadow bank
+   is marked complete with the set number.
+3. The first beat with ``in_frame`` high that is sampled at or after the
+   edge that marks the bank complete swaps the banks: that beat and every
+   later one read the new active bank, and ``out_set`` shows its set
    number. A pending set then starts its refresh into the new shadow bank.
 4. The active bank is never written.
 
-A new commit therefore reaches the output within two refresh times and two
-frames. After ``rst_n`` both banks are unmarked and the outputs are zero with
-``out_set`` 0 until the first swap.
+A new commit therefore reaches the output within the refresh time of the
+set that runs when it arrives, its own refresh time and two frames. After
+``rst_n`` both banks are unmarked and the outputs are zero with ``out_set``
+0 until the first swap.
 
 Starting memory BIST abandons any refresh, clears every bin in flight and
 both banks' complete marks, so the outputs are zero with ``out_set`` 0 from
-the next beat. When BIST ends, a refresh of the latest committed set (the
-pending set if there is one, else the last set that began a refresh) starts
-again from bin 0. The outputs stay zero until that refresh is complete and
-swapped in. If no set has been committed since ``rst_n``, none starts.
+the beat sampled at the ``clk`` edge at which BIST_STATUS busy rises. When
+BIST ends, a refresh of the latest committed set (the pending set if there
+is one, else the last set that began a refresh) starts again from bin 0.
+The outputs stay zero until that refresh is complete and swapped in. If no
+set has been committed since ``rst_n``, none starts.
 
 5. TAP
 ======
@@ -246,7 +251,7 @@ manufacturer field at integration.
    ======== =============== ====================================================
    3:0      active_set      Set number of the active bank, 0 for none
    4        complete        The shadow bank is complete and waits for a frame
-   5        refresh         A refresh runs. The bit can rise one cycle before the refresh starts, and falls one cycle after complete rises or when a BIST run abandons the refresh
+   5        refresh         A refresh runs. The bit can rise one cycle before the refresh starts. It falls one cycle after complete rises, unless the next refresh starts one cycle later, and when a BIST run abandons the refresh
    6        pending         A committed set waits for its refresh, behind a refresh, a complete bank or a BIST run
    9:7      dropped         Null n+1 was dropped in some bin of the last finished refresh
    10       saturated       An output component has been clipped since ``rst_n``
