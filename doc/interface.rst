@@ -144,7 +144,7 @@ below.
    ``in_frame`` on a configuration word             Swap at that beat, ``out_frame`` 8 cycles later with ``out_valid`` low
    BIST started during streaming                    Streaming continues at the same latency with ``out_set`` 0 and ``out_data`` 0
    BIST started during a refresh                    The refresh is abandoned (section 4)
-   TAP access while ``rst_n`` is low                The TAP works. BIST_CTRL writes are ignored and STATUS bit 11 reads 1
+   TAP access while ``rst_n`` is low                The TAP works. From the second rising ``tck`` edge after ``rst_n`` falls, BIST_CTRL writes are refused and STATUS bit 11 is set (section 5.3). A write before that edge sets the request, which starts no run when the reset ends
    ``rst_n`` pulse while the BIST request is high   No run starts. The acknowledge follows the request, which must fall and rise again
    ``trst_n`` pulse during a BIST run               The run finishes. The request is cleared and no new run starts
    ================================================ ===========================================================
@@ -195,8 +195,9 @@ boundary-scan register, because the chip's own TAP owns the pins. The
 instruction register captures 0001 in Capture-IR. Test-Logic-Reset, reached by
 ``trst_n`` or by five ``tck`` cycles with ``tap_tms`` high, selects IDCODE and
 clears ``test_mode`` and the BIST request. ``tap_tdo`` shifts out on the
-falling edge of ``tck`` in Shift-IR and Shift-DR, and is 0 in every other
-state. Data registers shift least significant bit first.
+falling edge of ``tck`` in Shift-IR and Shift-DR, and is 0 from the falling
+edge in every other state, so it still holds the last bit in the first half
+of Exit1-IR and Exit1-DR. Data registers shift least significant bit first.
 
 5.2 Instructions
 ----------------
@@ -272,20 +273,31 @@ element e.
 5.3 Memory BIST through the TAP
 -------------------------------
 
-A run is started by writing 1 to BIST_CTRL while BIST_STATUS ack reads 0, and
-by waiting for ack, busy and then done. The run takes at most 10,000 ``clk``
-cycles from the Update-DR that raises the request to the Capture-DR of the
-first BIST_STATUS read that shows done. It runs only on a rising edge of the
-request as seen by ``clk``, so the request is written 0 before the next run.
-A request that rises while a run is busy is ignored and starts no run after
-it. A request that falls during a run does not stop it. A request that is
-high when ``rst_n`` ends starts no run. While the run lasts, ``test_mode``
-must be 0.
+A run is started by writing 1 to BIST_CTRL while BIST_STATUS ack and STATUS
+bit 11 read 0, and by waiting for ack, busy and then done. A write while
+STATUS bit 11 is set is refused and leaves the request as it was. This
+holds until two rising ``tck`` edges after the ``clk`` domain leaves reset,
+about 115 ns after ``rst_n`` rises at the most, although ack already reads 0.
 
 BIST_CTRL and SCAN_CTRL take a new value at the falling ``tck`` edge in
-Update-DR. A rising request starts the run within four ``clk`` cycles of
-that edge. Capture-DR takes each read-only field as the ``clk`` side held it
-two ``tck`` periods earlier.
+Update-DR. The ``clk`` side sees a rising request at the second or third
+rising ``clk`` edge after that edge, and starts the run at the next one: busy
+rises and the outputs go to zero (section 4). ``A_BIST_EN`` of every macro
+rises five ``clk`` cycles later (plan section 8.1). The run sets done 9,228
+``clk`` cycles after busy rises, so a host that reads BIST_STATUS back to
+back sees done within 10,000 ``clk`` cycles of the Update-DR. Capture-DR
+takes each read-only field as the ``clk`` side held it at the second rising
+``tck`` edge before the capture edge, two ``tck`` periods earlier while
+``tck`` runs.
+
+A run starts only on a rising edge of the request as seen by ``clk``, so the
+request is written 0 before the next run. A rising request that the ``clk``
+side sees while a run is busy is ignored and starts no run after it. One
+that it sees after busy falls starts a new run, and since BIST_STATUS shows
+busy two ``tck`` periods late, a new request is written only after done
+reads 1. A request that falls during a run does not stop it. A request that
+is high when ``rst_n`` ends starts no run. While the run lasts,
+``test_mode`` must be 0.
 
 6. Resets
 =========
@@ -293,30 +305,33 @@ two ``tck`` periods earlier.
 6.1 Core reset
 --------------
 
-``rst_n`` resets every ``clk``-domain register at once, and is released
-inside through a two-stage synchronizer. Its minimum length is 200 ns, which
-is four ``tck`` periods, so that the TAP's synchronized ``core_reset`` flag
-is set and BIST_CTRL writes are refused, and 26 ``clk`` periods. In mission
-mode the first beat accepted after a reset is the one sampled at the third
-rising edge of ``clk`` after ``rst_n`` rises; earlier beats are ignored, with
-the outputs low. A core reset alone leaves the TAP's registers,
-``test_mode`` and the BIST request as they are. It abandons a BIST run,
-which reads back as not done and not passed. In test mode (``test_mode``
-1) the synchronizer is bypassed and ``rst_n`` drives the ``clk``-domain
-resets directly, and the first beat accepted is the one sampled at the
-first rising edge of ``clk`` after ``rst_n`` rises.
+``rst_n`` resets every ``clk``-domain control register at once, and is
+released inside through a two-stage synchronizer. Datapath registers whose
+contents are used only under a valid flag or a complete mark keep them (for
+example the input beat, the lanes' pipelines and the BIST address). Its
+minimum length is 200 ns, which is four ``tck`` periods, so that the TAP's
+synchronized ``core_reset`` flag is set and BIST_CTRL writes are refused,
+and 26 ``clk`` periods. In mission mode the first beat accepted after a
+reset is the one sampled at the third rising edge of ``clk`` after ``rst_n``
+rises; earlier beats are ignored, with the outputs low. A core reset alone
+leaves the TAP's registers, ``test_mode`` and the BIST request as they are.
+It abandons a BIST run, which reads back as not done and not passed. In test
+mode (``test_mode`` 1) the synchronizer is bypassed and ``rst_n`` drives the
+``clk``-domain resets directly, and the first beat accepted is the one
+sampled at the first rising edge of ``clk`` after ``rst_n`` rises.
 
 6.2 TAP reset
 -------------
 
 ``trst_n`` resets the TAP controller and its registers at once: the
 instruction becomes IDCODE, ``test_mode`` and the BIST request become 0. Its
-minimum length is 100 ns, two ``tck`` periods, which the ``clk`` side also
-needs to see the request fall. The first ``tck`` rising edge at least 10 ns
-after ``trst_n`` rises is the first that the TAP acts on. A TAP reset alone
-leaves the ``clk`` domain running: streaming, refresh and a BIST run in
-progress continue, and the run's result can be read once the TAP is out of
-reset.
+minimum length is 100 ns, two ``tck`` periods. The ``clk`` side sees the
+request fall two or three ``clk`` cycles after ``trst_n`` falls, long before
+a new request can be shifted in. ``tck`` must not rise within 10 ns after
+``trst_n`` rises, and the first rising edge after that is the first that the
+TAP acts on. A TAP reset alone leaves the ``clk`` domain running: streaming,
+refresh and a BIST run in progress continue, and the run's result can be
+read once the TAP is out of reset.
 
 7. Scan
 =======
@@ -324,9 +339,11 @@ reset.
 In test mode every ``clk``-domain flip-flop is on one of 16 chains from
 ``scan_in[c]`` to ``scan_out[c]``, shifted while ``scan_en`` is 1 at up to
 25 MHz. The TAP's registers are not on the chains. ``scan_en`` must be 0
-outside test mode. While ``scan_en`` is 1 every macro's enables are held low;
-in capture (``scan_en`` 0) the macros' functional ports work, so capture
-patterns can write and read them. In capture the block works as in mission
-mode, apart from the reset path of section 6.1. ``A_BIST_EN`` is held low
-throughout test mode. The chain order is written at layout and delivered
-with the netlist.
+outside test mode. While ``scan_en`` is 1 every macro's ``A_MEN`` and
+``A_BIST_MEN`` are held low, so no macro is accessed whatever ``A_REN`` and
+``A_WEN`` show. In capture (``scan_en`` 0) the macros' functional ports
+work, so capture patterns can write and read them. In capture the block
+works as in mission mode, apart from the reset path of section 6.1 and
+memory BIST. ``A_BIST_EN`` is held low throughout test mode, so a BIST run
+started in test mode fails every macro. The chain order is written at layout
+and delivered with the netlist.
