@@ -46,8 +46,10 @@ passed` with nothing pending, the lock and the record checks among the
 and the hand-off check passed in 74 minutes (runs/r37_release.rst,
 runs/r37_signoff_excerpt.txt). CI passed its 15 steps from a clean clone
 with an empty home folder. Later commits change runs/, doc/ and this
-file, and one assertion in rtl/solver_ctrl.sv (d4caaa8), after which
-synthesis gives the same netlist byte for byte (R36, section 6).
+file, the build rules of the project's checks and of the two-state bench
+(R38), and one assertion in rtl/solver_ctrl.sv (d4caaa8), after which
+synthesis gives the same netlist byte for byte (R36, section 6). The
+kit's extra DRC rules found no marker on the release layout (R38).
 
 Earlier releases: 1.6 (R35, commit f78725f) added the logic test
 patterns to the layout of 1.5; 1.5 (R33, commit 947b0dc) widened the
@@ -75,7 +77,7 @@ and R36, and the testbench. Release 1.6 has the layout of release 1.5
 | Macro ports | production test beyond BIST | every functional pin, both stuck-at values; weight A_MEN stuck at 1 through shift only, B2's A_MEN stuck at 1 only without the shift accesses | every functional pin, both stuck-at values; weight A_MEN stuck at 1 through shift only | met in part |
 | Logic test, stuck-at | test coverage at least 98% on the routed netlist | 98.41% (fault coverage 94.71%), 1,666 patterns | 98.41% (fault coverage 94.71%), 1,601 patterns (R36) | met |
 | Logic test, at-speed | transition test coverage at least 85%, launch on capture at 130 MHz | 89.07% (fault coverage 77.07%), 3,688 patterns | 89.04% (fault coverage 77.02%), 3,718 patterns (R36) | met |
-| DRC, LVS | no marker, clean LVS | no marker from the deck's 590 rules; LVS clean | no marker from the deck's 590 rules; LVS clean | met |
+| DRC, LVS | no marker, clean LVS | no marker from the deck's 590 rules; LVS clean | no marker from the deck's 590 rules, nor from 862 with the extra rules (R38); LVS clean | met |
 | Sign-off | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; nothing pending | met |
 
 Every pattern of both sets of release 1.7 passes on the routed netlist
@@ -108,7 +110,9 @@ review table, the reference model, the RTL at two lanes, frozen at commit
 57ef775 with the changes since listed in doc/plan.rst, section 13, the
 testbench (nine runs, mutants and coverage passing in the sign-off
 command; all nine runs pass from two-state random starts 1 to 32 of the
-second simulator on the RTL of d4caaa8, R36), the constraints of the four modes,
+second simulator, `make bench-two-state`, R38), NSB Interface checked
+statement by statement against the RTL by simulation (R38), the
+constraints of the four modes,
 the flow from synthesis to GDS with timing met in every mode and corner
 and no router violation, the clock and hold targets of the recovery, the
 locked limits and the locked testbench of the latest lock, whose open-item
@@ -126,8 +130,11 @@ Open, or met with a reservation:
 - The routing margin: the last global route of the new layout leaves 3
   edges short of tracks, against none for release 1.5 at seed 1; detailed
   routing ends with no violation (R36).
-- `make bench-two-state` runs only the workload run; the other eight
-  runs from two-state starts were run by hand (R36, section 6).
+- Two BIST start cases that the interface now states, and that a host
+  avoids by waiting: a request written within about 15 ns of the end of
+  a run starts a second run, since BIST_STATUS shows busy two `tck`
+  periods late, and a BIST_CTRL write up to about 115 ns after `rst_n`
+  rises is refused while ack already reads 0 (R38, section 4).
 - The macro port test can't show a weight macro's A_MEN stuck at 1 in a
   capture edge, only through accesses in shift. Which basis enable is
   hidden, if any, moves with the chain order; on this netlist none is
@@ -148,19 +155,17 @@ Open, or met with a reservation:
 - The TAP's setup shows its status registers only at their reset values,
   so 832 stuck-at faults of the `tck` domain stay ND and the TAP reaches
   45.84%, and no at-speed pattern runs the TAP.
-- The pattern checks' own limits: `make atpg` makes both sets again (14
-  minutes) whenever the netlist, chain order or generator is newer, by
-  date rather than content; the hand-off check compares the STIL with the
-  plain file only at patterns 0, 1, the last and the final unload; and
-  tied macro pins carry the reason "test mode" instead of "tied" in the
-  stuck-at report, UT either way (R34).
+- The pattern checks' own limits: the hand-off check compares the STIL
+  with the plain file only at patterns 0, 1, the last and the final
+  unload, and tied macro pins carry the reason "test mode" instead of
+  "tied" in the stuck-at report, UT either way (R34).
 - The clock network's power stays at 28.3 mW (15.8%) with 2,909 cells
   (R36).
 - Sign-off does not check metal density: the kit's deck finds Metal1 to
   Metal4, Activ and TopMetal2 below their minimum on release 1.5's layout,
   so the chip's fill must cover the block (R33, doc/integration.rst,
-  section 7). The density deck and the kit's extra DRC rules were not run
-  on release 1.7's layout.
+  section 7). On release 1.7's layout the density deck fails the same
+  nine rules (R38).
 - The IR script's worst point moved to a row end at the east edge beside a
   clock leaf buffer, 2.7 mV above release 1.5's worst point (R36).
 - The grid script's comment on overlapping via arrays is exact for
@@ -200,7 +205,7 @@ its last lines are
     handoff-check-bad: the check failed the bad views, as it must
     make signoff: PASS
 
-with `SIGNOFF PASS, 30 checks; nothing pending PASS nsb: ...` as the sign-off command's verdict before the
+with `SIGNOFF PASS nsb: ...` as the sign-off command's verdict before the
 project's checks. `make signoff-record` writes the record from a layout,
 in a run of its own. `make handoff` writes the views of
 doc/integration.rst, section 8, into build/handoff; `make excerpts` and
@@ -211,7 +216,9 @@ power, hold buffer classes and congestion picture that runs/ quotes.
 atpg-undetected` run every delivered pattern, 200 planted faults of each
 set and 50 undetected faults against the whole stuck-at set on the routed
 netlist (R34, R36); they take from a few minutes to several hours and
-are run by hand.
+are run by hand. `make bench-two-state` runs the nine bench runs from
+two-state random starts 1 to 32 of the second simulator in about a minute
+(R38).
 
 The project needs the sign-off command `signoff`, which is its only
 judge, OpenROAD, Verilator, KLayout, Python 3, ImageMagick for the
