@@ -305,14 +305,17 @@ Memory BIST runs on all 22 macros at once, with ``test_mode`` at 0 and
 ``scan_en`` at 0. Streaming may go on during a run and gives zero outputs.
 A run is started and read through the TAP as follows.
 
-1. Read BIST_STATUS and check that ack (bit 0) and busy (bit 1) are 0.
+1. Read BIST_STATUS and check that ack (bit 0) and busy (bit 1) are 0,
+   and STATUS and check that ``core_reset`` (bit 11) is 0. A write while
+   bit 11 is 1 is refused (NSB Interface, section 5.3).
 2. Write 1 to BIST_CTRL. The run counts from that Update-DR.
 3. Poll BIST_STATUS until done (bit 2) is 1. The run takes at most
    10,000 ``clk`` cycles, and done was read 9,308 cycles after the
    request on the routed netlist of R36 (``make checks``).
 4. Read BIST_STATUS (26 bits) and BIST_FAIL (15 bits).
 5. Write 0 to BIST_CTRL before the next run, which starts only on a rising
-   request.
+   request. A request written 1 again before done is read can start a
+   second run if it reaches the ``clk`` side just after busy falls.
 
 The values read in step 4 are listed below. Macro m is numbered 0 to 5 for
 basis macros B0 to B5, and 6 + 8b + e for the weight macro of bank b and
