@@ -339,8 +339,9 @@ handoff-check:
 #   Pins       in_bin[3] twice on the west edge, out_data[100] left out east
 #   Scan       first two flops of chain 0 swapped
 #   SDC        clk at 20 ns in shift, 2.6 ns into in_i[5] in func, no max
-#              output delay on out_data[7] in bist, a clock latency that
-#              the check does not read in capture
+#              output delay on out_data[7] and the BIST enable held at 0
+#              in bist, a clock latency that the check does not read in
+#              capture
 #   DEF        die 1900 um high, in_q[3] renamed
 #   Database   the first 64 kB of the DEF
 #   Patterns   load 3 of stuck pattern 2 one bit short, chain 3 given 900
@@ -353,6 +354,7 @@ HANDOFF_BAD := $(HANDOFF_DIR)/bad
 HANDOFF_BAD_FAULTS := lef-pins lef-pins@tap_tdo liberty-ports liberty-ports@out_valid liberty-clk \
                       pins-west pins-east scan-chains \
                       sdc-clocks@nsb_shift.sdc sdc-budgets@nsb_func.sdc sdc-budgets@nsb_bist.sdc \
+                      sdc-modes@nsb_bist.sdc \
                       sdc@nsb_capture.sdc def-die def-pins database \
                       patterns-format@nsb_stuck.pat patterns-chains@nsb_transition.pat \
                       stil@nsb_stuck.stil coverage@nsb_stuck_coverage.txt
@@ -378,7 +380,8 @@ handoff-check-bad:
 	  $(HANDOFF_DIR)/nsb_shift.sdc > $(HANDOFF_BAD)/nsb_shift.sdc
 	sed 's/^set_input_delay 3.1000 \(.* -max .*{in_i\[5\]}\]\)$$/set_input_delay 2.6000 \1/' \
 	  $(HANDOFF_DIR)/nsb_func.sdc > $(HANDOFF_BAD)/nsb_func.sdc
-	sed '/^set_output_delay .* -max .*{out_data\[7\]}\]$$/d' \
+	sed -e '/^set_output_delay .* -max .*{out_data\[7\]}\]$$/d' \
+	    -e 's/^set_case_analysis 1 \(\[get_pins {u_mbist\.bist_en.*\)$$/set_case_analysis 0 \1/' \
 	  $(HANDOFF_DIR)/nsb_bist.sdc > $(HANDOFF_BAD)/nsb_bist.sdc
 	{ cat $(HANDOFF_DIR)/nsb_capture.sdc; echo 'set_clock_latency -source 0.5 [get_clocks {clk}]'; } \
 	  > $(HANDOFF_BAD)/nsb_capture.sdc

@@ -62,7 +62,7 @@ SCAN_SHARE = 0.5
 UNTIMED = {"clk", "tck", "rst_n", "trst_n"}
 CASES = {
     "func":    {"scan_en": 0, TEST_MODE: 0, BIST_ENABLE: 0},
-    "bist":    {"scan_en": 0, TEST_MODE: 0},
+    "bist":    {"scan_en": 0, TEST_MODE: 0, BIST_ENABLE: 1},
     "shift":   {"scan_en": 1, TEST_MODE: 1},
     "capture": {"scan_en": 0, TEST_MODE: 1},
 }
