@@ -18,9 +18,11 @@ the output stream leaves on the east edge without crossing the block. Both
 copies are placed in R0, the orientation for which the views and the pin
 order are written.
 
-The outline is 3,009.6 by 1,882.44 um (5.666 mm2). It was fixed at RTL
+The outline is 3,009.6 by 1,882.44 um (5.665 mm2). It was fixed at RTL
 freeze from the synthesized cell area (NSB Wideband Transmit Null Steerer
-specification, section 9.1) and is given by the LEF view.
+specification, section 9.1) and is given by the LEF view. The figures of
+these notes are those of release 1.7, whose layout was made in run R36 and
+signed off unchanged in run R37.
 
 2. Pins
 =======
@@ -63,28 +65,28 @@ between elements 2 and 3.
    ======= ========================== ================= =================
    Order   Pins                       First pin, y (um) Last pin, y (um)
    ======= ========================== ================= =================
-   1-24    ``out_data[23:0]``, e 0    330.96            427.56
-   25-48   ``out_data[47:24]``, e 1   522.06            618.66
+   1-24    ``out_data[23:0]``, e 0    327.18            423.78
+   25-48   ``out_data[47:24]``, e 1   518.28            614.88
    49-72   ``out_data[71:48]``, e 2   640.92            737.52
    73      ``out_valid``              757.26            757.26
    74      ``out_frame``              761.46            761.46
    75-82   ``out_bin[7:0]``           765.66            795.06
    83-86   ``out_set[3:0]``           799.26            811.86
    87-110  ``out_data[95:72]``, e 3   832.02            928.62
-   111-134 ``out_data[119:96]``, e 4  950.88            1,047.48
-   135-158 ``out_data[143:120]``, e 5 1,141.98          1,238.58
-   159-182 ``out_data[167:144]``, e 6 1,260.84          1,357.44
-   183-206 ``out_data[191:168]``, e 7 1,451.94          1,548.54
+   111-134 ``out_data[119:96]``, e 4  954.66            1,051.26
+   135-158 ``out_data[143:120]``, e 5 1,145.76          1,242.36
+   159-182 ``out_data[167:144]``, e 6 1,268.40          1,365.00
+   183-206 ``out_data[191:168]``, e 7 1,459.50          1,556.10
    ======= ========================== ================= =================
 
 2.3 North pin field
 -------------------
 
-The 40 north pins lie on Metal4 at a pitch of 9.6 um, from x = 1,724.16 to
-2,098.56 um, in the 700 um of north edge between basis macros B1 and B2. From
+The 40 north pins lie on Metal4 at a pitch of 9.6 um, from x = 1,726.56 to
+2,100.96 um, in the 635 um of north edge between basis macros B1 and B2. From
 west to east they are ``scan_in[0]`` to ``scan_in[15]``, ``scan_en``,
 ``rst_n``, ``clk``, ``tck``, ``trst_n``, ``tap_tms``, ``tap_tdi``,
-``tap_tdo`` (x = 1,944.96 um) and ``scan_out[0]`` to ``scan_out[15]``. They
+``tap_tdo`` (x = 1,947.36 um) and ``scan_out[0]`` to ``scan_out[15]``. They
 connect as listed below.
 
 .. table:: North pins
@@ -106,11 +108,13 @@ connect as listed below.
 
 The TAP adds a 4-bit instruction register to the chain's instruction scan
 and one bit (BYPASS) to its data scan. ``tap_tdo`` changes on the falling
-edge of ``tck`` and is driven in all states, 0 outside Shift-IR and
-Shift-DR, so the chain needs no pull-up. The IDCODE is delivered with
-manufacturer field 0 in bits 11 to 1. The chip team supplies its code,
-which is set in the design package before the views are built for
-hand-off.
+edge of ``tck`` and is driven in all states. Outside Shift-IR and Shift-DR
+it is 0 from the first falling edge, so it holds the last shifted bit for
+the first half of Exit1-IR and Exit1-DR. The chain needs no pull-up. The
+IDCODE is delivered with manufacturer field 0 in bits 11 to 1. The chip team
+supplies its code, which is set in the design package, after which the
+layout, the views and the pattern sets, whose setup reads IDCODE, are built
+again for hand-off.
 
 3. Clocks
 =========
@@ -140,15 +144,17 @@ midway arrivals, which are the arrivals without the derates.
    ======= ======= ============================ ============ ============ ============
 
 The port budgets of section 5 count from the mean arrival at the block's
-registers, and the Liberty views carry the insertion delay in their arcs.
+registers without the derates, and the Liberty views carry the insertion
+delay in their arcs. In the sign-off run of R36 that mean is 2.799 ns at
+slow and 1.180 ns at fast on ``clk``, and 0.717 and 0.286 ns on ``tck``.
 The chip's ``clk`` tree must therefore reach the block's ``clk`` pin earlier
-than the channelizer's and the synthesis bank's register clocks by the mean
-register insertion delay above, at both corners, or the chip's timing must
-be closed with the Liberty views or the SPEF, which include it. The same
-holds for ``tck`` against the chip's TAP. At the port registers the skew
-is smaller than over all registers: 0.140 ns at slow and 0.048 ns at fast
-on ``clk``, and 0.034 and 0.009 ns on ``tck`` (sign-off run of R36,
-``clocks`` check).
+than the channelizer's and the synthesis bank's register clocks by that
+mean, at both corners, or the chip's timing must be closed with the Liberty
+views or the SPEF, which include it. The same holds for ``tck`` against the
+chip's TAP. Every register on a port path lies within 0.140 ns of the mean
+at slow and 0.048 ns at fast on ``clk`` in ``func`` (0.147 and 0.069 ns in
+``shift`` and ``capture``), and within 0.034 and 0.009 ns on ``tck`` (the
+same run, ``make excerpts`` and the ``clocks`` check).
 
 4. Supply
 =========
@@ -170,12 +176,13 @@ listed below by the centre of their five shapes.
    VSS    north and south  524.7, 1,527.8, 2,530.9
    ====== ================ ==========================
 
-The block holds its static drop, from the taps inward, to 2% of the supply
-at 1.25 times its heavier load (specification, section 11). The chip's
-drop up to the taps adds to it and belongs to the chip's budget. The
-drops below are the project's own analysis of both loads (``make
-ir-both``) on the routed netlist of R36, with the six tap pins of
-each rail as the only sources.
+The block holds its static drop, from the taps inward, to 2% of the 1.2 V
+supply (24.0 mV) at 1.25 times its heavier load (specification, section 11).
+The chip's drop up to the taps adds to it and belongs to the chip's budget.
+The drops below are the project's own analysis of both loads (``make ir-
+both``) on the routed netlist of R36, the release 1.7 layout, with the six
+tap pins of each rail as the only sources. The power is that of the load
+itself, and the drops are at 1.25 times it.
 
 .. table:: Static drop at 1.25 times each load
 
@@ -211,7 +218,8 @@ edge.
    VSS    north  1,527.8       39.10 mA    48.87 mA
    VSS    south  2,530.9       36.40 mA    45.50 mA
    VSS    north  2,530.9       36.32 mA    45.40 mA
-   Sum                         211.86 mA   264.83 mA
+   VDD    all                  211.86 mA   264.83 mA
+   VSS    all                  211.86 mA   264.83 mA
    ====== ====== ============= =========== ======================
 
 5. Timing at the ports
@@ -250,14 +258,14 @@ and the BIST enable is the controller's own register.
 
 .. table:: Modes and case values
 
-   ========= ======== ========= ============= ============= =================
+   ========= ======== ========= ============= ============= ====================
    Mode      SDC view ``clk``   ``test_mode`` ``scan_en``   BIST enable
-   ========= ======== ========= ============= ============= =================
+   ========= ======== ========= ============= ============= ====================
    func      func     130 MHz   0             0             0
    bist      bist     130 MHz   0             0             1
-   shift     shift    25 MHz    1             1             held low in test
-   capture   capture  130 MHz   1             0             held low in test
-   ========= ======== ========= ============= ============= =================
+   shift     shift    25 MHz    1             1             no case, see below
+   capture   capture  130 MHz   1             0             no case, see below
+   ========= ======== ========= ============= ============= ====================
 
 The chip's test controller must keep to the rules below.
 
@@ -271,8 +279,11 @@ The chip's test controller must keep to the rules below.
    without the synchronizer, so the tester holds it high except where a
    pattern asks for a reset.
 
-While ``scan_en`` is 1 the macros' enables are held low, and in capture the
-macros' functional ports work, so capture patterns can write and read them.
+In test mode the design holds every macro's ``A_BIST_EN`` low whatever the
+BIST enable register holds, so the shift and capture views set no case on
+it. While ``scan_en`` is 1 every macro's ``A_MEN`` and ``A_BIST_MEN`` are
+held low, and in capture the macros' functional ports work, so capture
+patterns can write and read them.
 The 16 chains hold 975 or 976 scan flops each, with 33 lockup latches, and
 their order is delivered in ``nsb_scan_chains.txt`` (section 8). The TAP's
 registers are not on the chains.
@@ -333,11 +344,11 @@ element e.
                                                                bits 8 to 0
    ====================== ==================================== ===================================
 
-After a passing run BIST_FAIL keeps the macro and address fields of the
-last failing run, so they have a meaning only while valid is 1. In the
-fault run of the project's own test (``make checks-bad``), weight macro 17 with bit 9
-of word 90 stuck read back BIST_STATUS 0x0200005 (done, fail flag of macro 17)
-and BIST_FAIL 0x625A (valid, macro 17, address 90).
+After a passing run BIST_FAIL keeps the macro and address fields of the last
+failing run, so they have a meaning only while valid is 1. In the fault run
+of the project's own test (``make checks-bad``), weight macro 17 with bit 9
+of word 90 stuck read back BIST_STATUS 0x0200005 (done, fail flag of macro
+17) and BIST_FAIL 0x625A (valid, macro 17, address 90).
 
 6.4 Logic test patterns
 -----------------------
@@ -372,11 +383,13 @@ After the setup the tester must hold ``trst_n`` at 1 and ``tck``,
    Idle         40 ns     No ``clk`` pulse, ``scan_en`` still 0
    ============ ========= ===========================================================
 
-The first capture pulse therefore comes 43.8 ns after ``scan_en`` falls,
-and ``scan_en`` rises 40 ns after the last pulse, one shift period each,
-as the constraints give ``scan_en`` (section 6.1). The at-speed set holds
-the inputs through both pulses, strobes no ``out_*`` pin and masks the
-first stage of every synchronizer at the second pulse.
+The first capture pulse therefore comes 43.8 ns after ``scan_en`` falls, and
+``scan_en`` rises 40 ns after the last pulse ends. The capture view holds
+``scan_en`` at 0 by case analysis, so these margins are set by the tester's
+cycles alone, and the shift view times ``scan_en`` at 20 ns, half the shift
+period (section 6.1). The at-speed set holds the inputs through both pulses,
+strobes no ``out_*`` pin and masks the first stage of every synchronizer at
+the second pulse.
 
 The sets generated on the released layout (run R36) are listed below.
 Test coverage counts the detected faults over all faults less the
@@ -416,6 +429,8 @@ below.
    TAP                       832       582       ``tck``-domain logic that the setup does not show
                                                  (status bits held in reset), and, at speed, the
                                                  whole ``tck`` domain
+   Test enable               2         0         The test enable (SCE) of the two solver lanes'
+                                                 clock gates stuck at 0
    Clock                     0         42,832    Slow edges in the ``clk`` tree, not modelled
    Lockup latch open         33        0         A lockup latch held open still shifts
    Aborted                   460       2,387     The SAT step's conflict limit
@@ -425,12 +440,11 @@ below.
 ================
 
 The block is delivered without metal fill, and the sign-off command does
-not check density. The kit's density deck on the GDS of release 1.5's
-layout (run R33, section 4) found no layer over a maximum; it was not run
-on the layout of release 1.7, whose scripts and outline are the same.
-Metal1 to Metal4, Activ and TopMetal2 are below their global minimum, and
-Metal2, Metal3 and Metal4 are also below 25% in 26, 23 and 24 of the
-800 um windows inside the block, down to 6.5% on Metal4 in release 1.2. The chip's
+not check density. The kit's density deck on the hand-off GDS of release
+1.7 (run R38, section 1) found no layer over a maximum. Metal1 to Metal4,
+Activ and TopMetal2 are below their global minimum, and Metal2, Metal3 and
+Metal4 are also below 25% in 26, 22 and 22 of the 800 um windows inside
+the block, down to 6.5% on Metal4 in release 1.2 (R25). The chip's
 fill must therefore add Metal2, Metal3 and Metal4 inside the block's
 outline, not only around it, and must bring TopMetal2, which is left to the
 chip, to 25% over the block with its grid and fill. The abstract LEF blocks
@@ -460,7 +474,7 @@ layout.
                 ``nsb_fast.lib``        a corner
    Netlist      ``nsb.v``               Verilog netlist of the routed block, scan chains
                                         included, without fill and decap cells
-   Supplies     ``nsb_pg.v``            The same netlist with every cell and its supply
+   Netlist      ``nsb_pg.v``            The same netlist with every cell and its supply
                                         connections
    SPEF         ``nsb_slow.spef``,      Parasitics of the routed block at the slow and fast
                 ``nsb_fast.spef``       corners, for flat timing of the chip
@@ -468,10 +482,10 @@ layout.
                 ``nsb_bist.sdc``,       ``shift`` and ``capture``
                 ``nsb_shift.sdc``,
                 ``nsb_capture.sdc``
-   Pin order    ``nsb_pins_west.csv``,  Order, edge, layer and position of the pins of each
+   Pins         ``nsb_pins_west.csv``,  Order, edge, layer and position of the pins of each
                 ``nsb_pins_east.csv``,  edge
                 ``nsb_pins_north.csv``
-   Scan chains  ``nsb_scan_chains.txt`` Order of each chain, from ``scan_in[c]`` to
+   Scan         ``nsb_scan_chains.txt`` Order of each chain, from ``scan_in[c]`` to
                                         ``scan_out[c]``
    Patterns     ``nsb_stuck.pat``,      Stuck-at and at-speed scan patterns with the TAP
                 ``nsb_transition.pat``  setup, in the plain format of the NSB Scan Pattern
@@ -499,12 +513,13 @@ on the inputs.
    fast     1.32 V, -40 C            1.32 V, -55 C
    ======== ======================== ========================
 
-The kit's extraction rules hold one process model. The slow SPEF takes
-1.12 times its capacitance and the fast SPEF 0.88 times, with the
-resistance unchanged, which are the corners at which the block was signed
-off and at which its layout flow repairs after routing. The SDC files are written flat from the routed
-layout, and their port delays name as reference pin the register clock pin
-nearest the mean clock arrival at both corners (section 5).
+The kit's extraction rules hold one process model. The slow SPEF takes 1.12
+times its capacitance and the fast SPEF 0.88 times, with the resistance
+unchanged, which are the corners at which the block was signed off and at
+which its layout flow repairs after routing. The SDC files are written flat
+from the routed layout, and their port delays name as reference pin the
+register clock pin nearest the mean clock arrival at both corners (section
+5).
 
 Each pin-order file lists the pins of one edge, south to north on the
 west and east edges and west to east on the north edge. A position is the
@@ -534,6 +549,14 @@ compares the views below and fails on any line it can't read.
                                   element by element
    SDC, netlist                   Clocks, uncertainties, the port budgets of section 5 and
                                   their reference pins, and the case values of each mode
+   Database                       The database header
+   Patterns, scan chains          Format and pattern count of each set, chain count and
+                                  lengths against the scan view
+   STIL, patterns                 Signals, chains and setup, and patterns 0, 1, the last
+                                  and the final unload compared with the plain file
+   Coverage, patterns             Every fault class present and summing to the collapsed
+                                  list, set name, pattern and setup counts against the
+                                  plain file, and both coverages from the classes
    ============================== ==========================================================
 
 9. Latency and alignment
@@ -552,7 +575,8 @@ is delayed by 8 registers.
 A configuration word takes one slot and gives a beat with ``out_valid`` low
 8 cycles later at that copy only. To keep the polarizations aligned beat for
 beat, the chip sends configuration words to both copies in the same slots.
-Each copy swaps its banks at the first frame start after its refresh is
-complete, so two copies whose commits or refresh times differ can swap in
-different frames. ``out_set`` names the set of each beat, so the chip can
-tell when both polarizations carry a new set.
+Each copy swaps its banks at the first frame start sampled at or after the
+edge that marks its refresh complete (NSB Interface, section 4), so two
+copies whose commits or refresh times differ can swap in different frames.
+``out_set`` names the set of each beat, so the chip can tell when both
+polarizations carry a new set.

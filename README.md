@@ -91,7 +91,7 @@ The targets of the recovery, on each release run's parasitics:
 
 | Figure | Aim | Release 1.5 and 1.6 (R33) | Release 1.7 (R36 layout) | State |
 |---|---|---|---|---|
-| Port-register skew, `clk`, slow | at most 0.25 ns | 0.135 ns | 0.140 ns | met |
+| Port-register skew, `clk`, slow | at most 0.25 ns | 0.135 ns | 0.140 ns in `func` and `bist`, 0.147 ns in `shift` and `capture` | met |
 | Register skew, `clk`, slow | at most 0.443 ns | 0.256 ns | 0.271 ns | met |
 | Macro clock offset, slow | within 0.1 ns of the aim (plan, 10.2) | basis 1.514 ns against 1.50, weight 1.360 ns against 1.35 (midway) | basis 1.525 ns, weight 1.367 ns (midway) | met |
 | Macro clock offset, fast | at least the hold figure (plan, 10.2) | basis 0.630 ns (least 0.54), weight 0.550 ns (least 0.49) | basis 0.658 ns, weight 0.575 ns | met |
