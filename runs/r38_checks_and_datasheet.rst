@@ -8,8 +8,8 @@ R38. Release 1.7: further checks and datasheet
 ===============================================
 
 This record covers the checks that release 1.7 had left out, the project's
-checks after their results were tied to content, and a probe of NSB
-Interface against the RTL. The layout is that of release 1.7: every run
+checks after their results were tied to content, a probe of NSB Interface
+against the RTL and a comparison of the integration notes with the views. The layout is that of release 1.7: every run
 below used the working checkout's routed DEF, which is the release's file
 (MD5 ``99c4c849...``, R37). No RTL, test, constraint or layout script
 changed.
@@ -142,7 +142,33 @@ BIST_STATUS shows busy two ``tck`` periods late. A BIST_CTRL write up to
 about 115 ns after ``rst_n`` rises is refused while ack already reads 0.
 The interface tells the host to wait for done and for STATUS bit 11.
 
-5. Not run
+5. Integration notes against the views
+======================================
+
+Every figure and statement of doc/integration.rst was compared with the
+hand-off views of release 1.7 (whose checksums in ``views.txt`` all
+held), the layout reports, the IR log and the records. Eleven figures or
+statements disagreed and eleven could be read two ways. The pin positions
+of six east groups (3.8 to 7.6 um) and of the north field (2.4 um) were
+those of an earlier layout, the density paragraph still said the deck had
+not run on release 1.7, and the stuck-at table lacked the two ND faults of
+class test enable. The clock reference now names the mean arrival without
+derates (2.799 and 1.180 ns on ``clk``) that the port budgets use, and the
+port-register skew its shift and capture figure (0.147 ns at slow). The
+notes were mended in commits 528155c and fdf1839.
+
+The notes said that the hand-off check compares the case values of each
+mode, but it did not compare the BIST enable in the ``bist`` view. Commit
+49d38f1 adds it. ``make handoff-check`` passes on the release views with
+``u_mbist.bist_en 1`` in ``bist``, and the bad ``bist`` view of ``make
+handoff-check-bad``, which now also holds the enable at 0, fails:
+
+.. code-block:: text
+
+   FAIL sdc-modes nsb_bist.sdc: scan_en 0, u_tap.test_mode_q 0, u_mbist.bist_en 1, u_mbist.bist_en held at 0, not 1
+   handoff-check-bad: the check failed the bad views, as it must
+
+6. Not run
 ==========
 
 The mix of old and new values of a multi-bit STATUS field during

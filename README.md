@@ -111,7 +111,8 @@ review table, the reference model, the RTL at two lanes, frozen at commit
 testbench (nine runs, mutants and coverage passing in the sign-off
 command; all nine runs pass from two-state random starts 1 to 32 of the
 second simulator, `make bench-two-state`, R38), NSB Interface checked
-statement by statement against the RTL by simulation (R38), the
+statement by statement against the RTL by simulation and the integration
+notes figure by figure against the hand-off views (R38), the
 constraints of the four modes,
 the flow from synthesis to GDS with timing met in every mode and corner
 and no router violation, the clock and hold targets of the recovery, the
