@@ -743,12 +743,14 @@ Metal1 to Metal4 blockages.
 9.3 Weight array
 ----------------
 
-Row e of the array holds A(e) and B(e) side by side, 838 um wide, and the
-rows are numbered from the south. A(e) and B(e) stand 9.6 um apart. This
+Row e of the array holds A(e) and B(e) side by side, 842.8 um wide, and the
+rows are numbered from the south. A(e) and B(e) stand 14.4 um apart. This
 seam is the only path for vertical wires across the array, since the
-macros block Metal1 to Metal4, and at 4.8 um it was short of tracks at
-global route (runs, R30). The A column stands 4.8 um further west for it,
-so that the B column's pins keep their place against the grid. Rows 2p (MX) and 2p+1 (R0) face pin
+macros block Metal1 to Metal4. At 4.8 um it was short of tracks at global
+route (runs, R30), and at 9.6 um three of its edges still were, at both
+ends of the array (R39). The A column stands 9.6 um further west for it
+than with a 4.8 um seam, so that the B column's pins keep their place
+against the grid. Rows 2p (MX) and 2p+1 (R0) face pin
 channel p, which is about 70 um high and opens east. Back-to-back rows carry no
 halo and stand 10 um apart. The vertical budget is listed below.
 

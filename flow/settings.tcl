@@ -65,10 +65,11 @@ set MACRO_PIN_HALO   3.78
 set MACRO_GAP_X      4.8
 set MACRO_GAP_Y      3.78
 
-# Gap between the A and B columns of the weight array. Two macro gaps,
-# because the seam is the only path for vertical wires across the array
-# and one gap left it short of tracks at global route.
-set ARRAY_SEAM       9.6
+# Gap between the A and B columns of the weight array. Three macro gaps,
+# because the seam is the only path for vertical wires across the array.
+# One gap left it short of tracks at global route, and two still left
+# three of its edges short on the layout of release 1.7.
+set ARRAY_SEAM       14.4
 
 # Regions
 set STRIP_WIDTH       600.0
