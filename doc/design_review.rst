@@ -320,7 +320,45 @@ who had no part in the plan. The findings are listed below.
                   five input nets from collapsing.   a load when nets are collapsed.
    ===== ======== ================================== ================================== ==================================
 
-6. Results
+6. Review of the release 1.8 change
+===================================
+
+Release 1.8 widens the seam of the weight array from 9.6 to 14.4 um (plan,
+section 9.3). The table below gives the failing case that led to it,
+DR-32, and the findings of a review of it by a reviewer who had no part in
+it and had the plan, the scripts and both layouts, DR-33 and DR-34.
+
+.. table:: Review of the release 1.8 change
+
+   ===== ======== ================================== ================================== ==================================
+   ID    Severity Failing case                       Fix                                Covered by
+   ===== ======== ================================== ================================== ==================================
+   DR-32 Medium   On the layout of release 1.7 the   The seam is 14.4 um, and the A     Global route at five seeds: none
+                  seam's vertical edges at the       column stands another 4.8 um       short where the tree stage
+                  array's south and north ends       further west.                      finished (R39), and the
+                  carried 29 wires against a                                            floorplan check.
+                  derated capacity of 16, and 3
+                  were short of tracks (R36).
+
+   DR-33 Low      Plan sections 9.2 and 9.3 gave     The figures restated from the      Floorplan report of R39.
+                  the array as 842.8 um wide and     floorplan report, DR-09 given the
+                  from x = 1,540 um, the layout      new seam, and R39 written.
+                  847.7 um from 1,505 um; row DR-09
+                  named the 9.6 um seam, and no
+                  record held the figures.
+
+   DR-34 Low      The change was judged at one       Seeds 2 to 5 run for both seams.   R39, section 3.
+                  placement seed, where the seam of
+                  9.6 um had left 18 edges short at
+                  seed 5 of release 1.5's scripts
+                  (R32).
+   ===== ======== ================================== ================================== ==================================
+
+The reviewer found no fault in the layout, the grid or the keep-outs. The
+tree stage's stop on ``trst_n`` at two of the eight other placements is
+listed as open in the README.
+
+7. Results
 ==========
 
 The test or run that covers each finding, and its result so far, are
@@ -344,10 +382,10 @@ runs/, and the netlist checks ran on the routed netlist of run R07.
    DR-08  Scan chain check on the routed netlist; sign-off   Pass. 6 pairs stitched as units, no chain
           crossings check (R07)                              ends on a first stage
    DR-09  Floorplan check and routing (R33)                  Pass. Router reports no violation; global
-                                                             route leaves 1,260 edges over the
+                                                             route leaves 1,460 edges over the
                                                              derated capacity, none short of tracks
-                                                             (R32, R33). Macros stand 4.8 um apart,
-                                                             9.6 um at the A/B seam (DR-23), and
+                                                             (R39). Macros stand 4.8 um apart,
+                                                             14.4 um at the A/B seam (DR-32), and
                                                              3.78 um between back-to-back rows,
                                                              and no row lies within one row of the
                                                              array's south and north faces, since

@@ -716,15 +716,15 @@ listed below.
    ================= =========================================== ==============================================
    Input edge        ``in_port``, ``cfg_regs``                   Middle of the west edge
    Solver band       Solver lanes, ``solver_ctrl``               Between the basis rows, from the west edge to
-                                                                 the weight array at x = 1,540 um
-   Basis rows        B0 and B1 on the north edge (R0), B3 and    x from 0 to 1,570 um, flush with the core
+                                                                 the weight array at x = 1,505 um
+   Basis rows        B0 and B1 on the north edge (R0), B3 and    x up to 1,582 um, flush with the core
                      B4 on the south edge (MX)                   edges
    Basis corners     B2 (R0) and B5 (MX)                         Flush with the north-east and south-east
                                                                  corners, over the ends of the application strip
-   North pin field   Clock, reset, TAP and scan pins, with       The 700 um of north edge between B1 and B2
+   North pin field   Clock, reset, TAP and scan pins, with       The 635 um of north edge between B1 and B2
                      ``tap`` and the ``mbist`` controller
-   Weight array      The sixteen weight macros (section 9.3)     x from 1,540 to 2,450 um, y from 320 to
-                                                                 1,580 um
+   Weight array      The sixteen weight macros (section 9.3)     x from 1,505 to 2,353 um, y from 316 to
+                                                                 1,567 um
    Application strip ``apply`` and the output registers          600 um wide along the east edge, between B2
                                                                  and B5
    ================= =========================================== ==============================================
@@ -743,7 +743,7 @@ Metal1 to Metal4 blockages.
 9.3 Weight array
 ----------------
 
-Row e of the array holds A(e) and B(e) side by side, 842.8 um wide, and the
+Row e of the array holds A(e) and B(e) side by side, 847.7 um wide, and the
 rows are numbered from the south. A(e) and B(e) stand 14.4 um apart. This
 seam is the only path for vertical wires across the array, since the
 macros block Metal1 to Metal4. At 4.8 um it was short of tracks at global

@@ -45,3 +45,4 @@ r35,f78725f,signoff,1.061,0.0,0.113,1260,0,5665391,118553,release 1.6: the layou
 r36,d60bed3,record,0.724,0.0,0.112,1370,0,5665391,117913,commit take at the decision and TAP updates on the falling tck edge: commits and bist runs pass with the other seven; new layout with the release 1.5 scripts; sign-off record with every figure-giving check passing (DRC and LVS left to the release run); 3 edges short at the last global route and no router violation; ECO hold buffers 469 (1017 in all); 33 lockup latches; patterns 1601 stuck-at (98.41%) and 3718 at-speed (89.04%) with every pattern passing on the routed netlist
 r37,9b41e64,signoff,0.724,0.0,0.112,1370,0,5665391,117913,release 1.7: the RTL of d60bed3 on a new layout with the release 1.5 scripts; SIGNOFF PASS with nothing pending from a clean clone beside the lock; record 20 of 20; project checks and bad twins pass; BIST through the TAP 9308 cycles; DEF equal to R36; CI 15 steps in 15 min beside the release run; 74 min
 r38,9b41e64,drc,,,,,0,5665391,117913,release 1.7 layout (DEF MD5 99c4c849): the kit's extra DRC rules with no marker (862 rules in 61 min); density deck fails the same nine rules as R33; bench from 288 two-state starts passes; checks pass with results tied to content; datasheet probed against the RTL with 15 statements restated and no RTL fault
+r39,d38b56e,record,0.949,0.0,0.114,1460,0,5665391,117920,A/B seam of 14.4 um: no edge short of tracks at the default seed (1370 (3) before) nor at seeds 3 to 5 (556 694 490 over); the tree stage stopped on trst_n at seed 2 for both seams and seed 3 for the old; sign-off record with 24 checks passing; register skew 0.394 ns; ECO hold buffers 657 (1188 in all); IR with BIST 7.17 mV; patterns 1545 stuck-at (98.41%) and 3773 at-speed (89.07%); project checks pass

@@ -19,6 +19,17 @@ basis macros along the north and south edges, the weight array in the
 middle with a gap between neighbouring macros, the application strip
 along the east edge.
 
+## Release 1.8, in progress
+
+Release 1.8 widens the seam between the weight array's A and B columns
+from 9.6 to 14.4 um, with the RTL and every other script of release 1.7
+(runs/r39_seam.rst). On the layout of release 1.7 three gcell edges of the
+seam were short of tracks at the last global route. With the wider seam
+none is, at the default placement seed and at three others, and setup at
+slow gains 0.22 ns. The sign-off figures of the new layout are recorded
+in runs/signoff.csv (R39); the release run from a clean clone follows.
+Until it passes, release 1.7 below is the signed-off release.
+
 ## Release 1.7
 
 Release 1.7 mends two faults of the frozen RTL that the latest locked
@@ -128,9 +139,11 @@ across a hierarchy arises, and the IR limit is not shared with a lower
 level.
 
 Open, or met with a reservation:
-- The routing margin: the last global route of the new layout leaves 3
-  edges short of tracks, against none for release 1.5 at seed 1; detailed
-  routing ends with no violation (R36).
+- The routing margin of release 1.7: its last global route leaves 3
+  edges short of tracks; the wider seam of release 1.8 leaves none (R39).
+- The tree stage stops when a placement leaves `trst_n` driving a second
+  buffer, as at seed 2 of both seams and seed 3 of the 9.6 um seam (R39,
+  section 3); the default seed, which the releases use, finishes.
 - Two BIST start cases that the interface now states, and that a host
   avoids by waiting: a request written within about 15 ns of the end of
   a run starts a second run, since BIST_STATUS shows busy two `tck`
