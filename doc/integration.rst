@@ -21,8 +21,8 @@ order are written.
 The outline is 3,009.6 by 1,882.44 um (5.665 mm2). It was fixed at RTL
 freeze from the synthesized cell area (NSB Wideband Transmit Null Steerer
 specification, section 9.1) and is given by the LEF view. The figures of
-these notes are those of release 1.7, whose layout was made in run R36 and
-signed off unchanged in run R37.
+these notes are those of release 1.8, whose layout was made and recorded
+in run R39 and signed off unchanged in run R40.
 
 2. Pins
 =======
@@ -124,7 +124,7 @@ register. The macros' clock pins sit on two early branches of the ``clk``
 tree, one for the basis and one for the weight macros (specification,
 section 10). The insertion delays below, in ns, are the late arrivals from
 the pin, with the 5% late derate, on the routed layout with the parasitics
-of the sign-off run of R36 (``make excerpts``). Skew is the spread of the
+of the sign-off record run of R39 (``make excerpts``). Skew is the spread of the
 arrivals over all registers of the clock. The offsets are counted between
 midway arrivals, which are the arrivals without the derates.
 
@@ -135,26 +135,26 @@ midway arrivals, which are the arrivals without the derates.
                                                 skew         basis,       basis,
                                                              weight       weight
    ======= ======= ============================ ============ ============ ============
-   ``clk`` slow    2.963 (2.844 to 3.115)       0.271        1.343,       1.525,
-                                                             1.512        1.367
-   ``clk`` fast    1.254 (1.178 to 1.336)       0.158        0.551,       0.658,
-                                                             0.640        0.575
-   ``tck`` slow    0.761 (0.745 to 0.798)       0.053
-   ``tck`` fast    0.306 (0.299 to 0.338)       0.039
+   ``clk`` slow    3.006 (2.834 to 3.229)       0.394        1.343,       1.566,
+                                                             1.530        1.390
+   ``clk`` fast    1.263 (1.198 to 1.389)       0.190        0.560,       0.660,
+                                                             0.656        0.569
+   ``tck`` slow    0.840 (0.818 to 0.877)       0.058
+   ``tck`` fast    0.343 (0.330 to 0.391)       0.060
    ======= ======= ============================ ============ ============ ============
 
 The port budgets of section 5 count from the mean arrival at the block's
 registers without the derates, and the Liberty views carry the insertion
-delay in their arcs. In the sign-off run of R36 that mean is 2.799 ns at
-slow and 1.180 ns at fast on ``clk``, and 0.717 and 0.286 ns on ``tck``.
+delay in their arcs. In the sign-off record run of R39 that mean is
+2.839 ns at slow and 1.188 ns at fast on ``clk``, and 0.792 and 0.321 ns
+on ``tck``.
 The chip's ``clk`` tree must therefore reach the block's ``clk`` pin earlier
 than the channelizer's and the synthesis bank's register clocks by that
 mean, at both corners, or the chip's timing must be closed with the Liberty
 views or the SPEF, which include it. The same holds for ``tck`` against the
-chip's TAP. Every register on a port path lies within 0.140 ns of the mean
-at slow and 0.048 ns at fast on ``clk`` in ``func`` (0.147 and 0.069 ns in
-``shift`` and ``capture``), and within 0.034 and 0.009 ns on ``tck`` (the
-same run, ``make excerpts`` and the ``clocks`` check).
+chip's TAP. In every mode each register on a port path lies within
+0.140 ns of the mean at slow and 0.078 ns at fast on ``clk``, and within
+0.023 and 0.034 ns on ``tck`` (the same run, ``clocks`` check).
 
 4. Supply
 =========
@@ -179,26 +179,26 @@ listed below by the centre of their five shapes.
 The block holds its static drop, from the taps inward, to 2% of the 1.2 V
 supply (24.0 mV) at 1.25 times its heavier load (specification, section 11).
 The chip's drop up to the taps adds to it and belongs to the chip's budget.
-The drops below are the project's own analysis of both loads (``make ir-
-both``) on the routed netlist of R36, the release 1.7 layout, with the six
-tap pins of each rail as the only sources. The power is that of the load
-itself, and the drops are at 1.25 times it.
+The drops below are the project's own analysis of both loads (``make
+ir-both``) on the routed netlist of R39, the release 1.8 layout, with the
+six tap pins of each rail as the only sources. The power is that of the
+load itself, and the drops are at 1.25 times it.
 
 .. table:: Static drop at 1.25 times each load
 
    ========== ========== ========= ========= ===========
    Load       Power      VDD       VSS       Limit
    ========== ========== ========= ========= ===========
-   Streaming  173.4 mW   11.29 mV  6.98 mV   24.0 mV (2%)
-   BIST       254.2 mW   11.56 mV  7.21 mV   24.0 mV (2%)
+   Streaming  173.7 mW   6.90 mV   5.32 mV   24.0 mV (2%)
+   BIST       254.6 mW   7.17 mV   5.46 mV   24.0 mV (2%)
    ========== ========== ========= ========= ===========
 
 Memory BIST on all 22 macros is the heavier load. The current that each tap
 pin carries with BIST running is listed below for one block, from the same
 analysis. When both copies run BIST together, as a chip-level memory test
-will, the chip's grid feeds two such sets of taps, 423.7 mA on each rail at
-the load and 529.7 mA at 1.25 times. The largest current of one tap pin is
-49.0 mA at 1.25 times, on the VDD pin of the middle column at the north
+will, the chip's grid feeds two such sets of taps, 424.3 mA on each rail at
+the load and 530.4 mA at 1.25 times. The largest current of one tap pin is
+48.8 mA at 1.25 times, on the VDD pin of the middle column at the north
 edge.
 
 .. table:: Tap current with BIST on all 22 macros, one block
@@ -206,20 +206,20 @@ edge.
    ====== ====== ============= =========== ======================
    Rail   Edge   Centre x (um) At the load At 1.25 times the load
    ====== ====== ============= =========== ======================
-   VDD    south  478.7         30.55 mA    38.18 mA
-   VDD    north  478.7         29.03 mA    36.29 mA
-   VDD    south  1,481.8       36.96 mA    46.21 mA
-   VDD    north  1,481.8       39.19 mA    48.99 mA
-   VDD    south  2,484.9       38.60 mA    48.25 mA
-   VDD    north  2,484.9       37.53 mA    46.91 mA
-   VSS    south  524.7         31.34 mA    39.17 mA
-   VSS    north  524.7         29.69 mA    37.11 mA
-   VSS    south  1,527.8       39.01 mA    48.77 mA
-   VSS    north  1,527.8       39.10 mA    48.87 mA
-   VSS    south  2,530.9       36.40 mA    45.50 mA
-   VSS    north  2,530.9       36.32 mA    45.40 mA
-   VDD    all                  211.86 mA   264.83 mA
-   VSS    all                  211.86 mA   264.83 mA
+   VDD    south  478.7         30.58 mA    38.22 mA
+   VDD    north  478.7         29.04 mA    36.30 mA
+   VDD    south  1,481.8       37.01 mA    46.27 mA
+   VDD    north  1,481.8       39.08 mA    48.84 mA
+   VDD    south  2,484.9       38.70 mA    48.37 mA
+   VDD    north  2,484.9       37.76 mA    47.20 mA
+   VSS    south  524.7         31.33 mA    39.16 mA
+   VSS    north  524.7         29.68 mA    37.10 mA
+   VSS    south  1,527.8       38.97 mA    48.71 mA
+   VSS    north  1,527.8       38.93 mA    48.67 mA
+   VSS    south  2,530.9       36.61 mA    45.76 mA
+   VSS    north  2,530.9       36.63 mA    45.79 mA
+   VDD    all                  212.16 mA   265.20 mA
+   VSS    all                  212.16 mA   265.20 mA
    ====== ====== ============= =========== ======================
 
 5. Timing at the ports
@@ -322,7 +322,7 @@ A run is started and read through the TAP as follows.
 2. Write 1 to BIST_CTRL. The run counts from that Update-DR.
 3. Poll BIST_STATUS until done (bit 2) is 1. The run takes at most
    10,000 ``clk`` cycles, and done was read 9,308 cycles after the
-   request on the routed netlist of R36 (``make checks``).
+   request on the routed netlist of R39 (``make checks``).
 4. Read BIST_STATUS (26 bits) and BIST_FAIL (15 bits).
 5. Write 0 to BIST_CTRL before the next run, which starts only on a rising
    request. A request written 1 again before done is read can start a
@@ -391,7 +391,7 @@ period (section 6.1). The at-speed set holds the inputs through both pulses,
 strobes no ``out_*`` pin and masks the first stage of every synchronizer at
 the second pulse.
 
-The sets generated on the released layout (run R36) are listed below.
+The sets generated on the released layout (run R39) are listed below.
 Test coverage counts the detected faults over all faults less the
 untestable ones, fault coverage over all faults, both on the collapsed
 fault list.
@@ -402,8 +402,8 @@ fault list.
    Set          Patterns Tester time   Test coverage  Fault coverage Collapsed
                                                                      faults
    ============ ======== ============= ============== ============== =============
-   Stuck-at     1,601    62.7 ms       98.41%         94.71%         616,032
-   At-speed     3,718    145.6 ms      89.04%         77.02%         689,234
+   Stuck-at     1,545    60.5 ms       98.41%         94.71%         615,805
+   At-speed     3,773    147.7 ms      89.07%         77.07%         689,106
    ============ ======== ============= ============== ============== =============
 
 Each count holds the flush pattern, and the stuck-at set the reset
@@ -419,21 +419,21 @@ below.
    ========================= ========= ========= =================================================
    Reason                    Stuck-at  At-speed  Cause
    ========================= ========= ========= =================================================
-   Macro port                5,309     4,216     A macro pin, or logic whose only load is one. It
+   Macro port                5,322     4,228     A macro pin, or logic whose only load is one. It
                                                  is observed only by a write and a read, which no
                                                  delivered pattern makes. The project's macro port
                                                  test exercises the functional pins in a test of
                                                  its own.
-   Unknown source            2,784     15,337    Shown only through a macro's read data or
+   Unknown source            2,793     15,326    Shown only through a macro's read data or
                                                  another unknown value
-   TAP                       832       582       ``tck``-domain logic that the setup does not show
+   TAP                       820       562       ``tck``-domain logic that the setup does not show
                                                  (status bits held in reset), and, at speed, the
                                                  whole ``tck`` domain
-   Test enable               2         0         The test enable (SCE) of the two solver lanes'
-                                                 clock gates stuck at 0
-   Clock                     0         42,832    Slow edges in the ``clk`` tree, not modelled
+   Test enable               3         0         The test enable (SCE) of the two solver lanes'
+                                                 and the BIST controller's clock gates stuck at 0
+   Clock                     0         42,724    Slow edges in the ``clk`` tree, not modelled
    Lockup latch open         33        0         A lockup latch held open still shifts
-   Aborted                   460       2,387     The SAT step's conflict limit
+   Aborted                   466       2,343     The SAT step's conflict limit
    ========================= ========= ========= =================================================
 
 7. Metal density
@@ -441,7 +441,9 @@ below.
 
 The block is delivered without metal fill, and the sign-off command does
 not check density. The kit's density deck on the hand-off GDS of release
-1.7 (run R38, section 1) found no layer over a maximum. Metal1 to Metal4,
+1.7 (run R38, section 1) found no layer over a maximum. It was not run on
+release 1.8, whose floorplan moves the A column 4.8 um west and whose cells
+were placed and routed again. Metal1 to Metal4,
 Activ and TopMetal2 are below their global minimum, and Metal2, Metal3 and
 Metal4 are also below 25% in 26, 22 and 22 of the 800 um windows inside
 the block, down to 6.5% on Metal4 in release 1.2 (R25). The chip's

@@ -13,109 +13,90 @@ macros, scan, memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.7 (made by `make picture
+The picture is the routed layout of release 1.8 (made by `make picture
 LAYOUT_PICTURE=build/nsb/6_final.png`):
 basis macros along the north and south edges, the weight array in the
 middle with a gap between neighbouring macros, the application strip
 along the east edge.
 
-## Release 1.8, in progress
+## Release 1.8
 
 Release 1.8 widens the seam between the weight array's A and B columns
 from 9.6 to 14.4 um, with the RTL and every other script of release 1.7
 (runs/r39_seam.rst). On the layout of release 1.7 three gcell edges of the
-seam were short of tracks at the last global route. With the wider seam
-none is, at the default placement seed and at three others, and setup at
-slow gains 0.22 ns. The sign-off figures of the new layout are recorded
-in runs/signoff.csv (R39); the release run from a clean clone follows.
-Until it passes, release 1.7 below is the signed-off release.
+seam were short of tracks at the last global route, where the weight
+write data and read capture wires run upright across the array. With the
+wider seam none is, at the default placement seed and at three others,
+setup at slow gains 0.22 ns, and the drop with BIST falls from 11.56 to
+7.17 mV. The pattern sets of the logic test were generated again for the
+new netlist.
 
-## Release 1.7
-
-Release 1.7 mends two faults of the frozen RTL that the latest locked
-testbench shows at the ports, and lays the block out again from synthesis
-with the layout scripts of release 1.5, unchanged (runs/r36_commit_and_tap.rst).
-
-- A commit on the beat after a commit to an idle block, or after the
-  frame beat that swaps, replaced the set whose refresh was starting, and
-  that set was lost. The refresh start now copies pending into running in
-  the cycle of its decision, and outside BIST STATUS never shows a pending
-  set beside an idle solver. The refresh time T is unchanged.
-- The TAP's instruction register, `test_mode` and BIST request took the
-  rising `tck` edge that leaves Update-IR, Update-DR and Test-Logic-Reset,
-  so with `tck` stopped low in those states nothing took effect. They now
-  take the falling edge inside the state, as IEEE Std 1149.1 gives.
-
-Both changes are listed with their reasons in doc/plan.rst, section 13,
-and NSB Interface (doc/interface.rst) states the outcomes. The pattern
-sets of the logic test were generated again for the new netlist.
-
-Release 1.7 is commit 9b41e64. `make signoff` from a clean clone of that
+Release 1.8 is commit 18bc440. `make signoff` from a clean clone of that
 commit, in a new build folder beside the lock, gave `SIGNOFF PASS nsb: 30
 passed` with nothing pending, the lock and the record checks among the
 30, and every project check and bad twin, the pattern checks among them,
-and the hand-off check passed in 74 minutes (runs/r37_release.rst,
-runs/r37_signoff_excerpt.txt). CI passed its 15 steps from a clean clone
-with an empty home folder. Later commits change runs/, doc/ and this
-file, the build rules of the project's checks and of the two-state bench
-(R38), and one assertion in rtl/solver_ctrl.sv (d4caaa8), after which
-synthesis gives the same netlist byte for byte (R36, section 6). The
-kit's extra DRC rules found no marker on the release layout (R38).
+and the hand-off check passed in 85 minutes (runs/r40_release.rst,
+runs/r40_signoff_excerpt.txt). CI passed its 15 steps from a clean clone
+with an empty home folder in 16 minutes. Later commits change runs/,
+doc/ and this file.
 
-Earlier releases: 1.6 (R35, commit f78725f) added the logic test
+Earlier releases: 1.7 (R37, commit 9b41e64) mended the commit take and
+the TAP's update edge; 1.6 (R35, commit f78725f) added the logic test
 patterns to the layout of 1.5; 1.5 (R33, commit 947b0dc) widened the
-weight array's seam, ended the scan chains at the north side and gave the
-basis and weight macros clock branches of their own (runs/r32_routing_margin.rst);
-1.4 (R31) and 1.3 (R28) changed placement and the clock tree.
+weight array's seam to 9.6 um, ended the scan chains at the north side
+and gave the basis and weight macros clock branches of their own
+(runs/r32_routing_margin.rst); 1.4 (R31) and 1.3 (R28) changed placement
+and the clock tree.
 
-The figures below come from the release runs R35 and R37, the project's
-checks on their routed netlists in the same runs, the pattern runs of R34
-and R36, and the testbench. Release 1.6 has the layout of release 1.5
-(R33).
+The figures below come from the release runs R37 and R40, the project's
+checks on their routed netlists in the same runs, the pattern runs of
+R36, R39 and R40, and the testbench.
 
-| Target | Specification | Release 1.6 (R35) | Release 1.7 (R37) | State |
+| Target | Specification | Release 1.7 (R37) | Release 1.8 (R40) | State |
 |---|---|---|---|---|
-| Setup | 130 MHz at slow, 230 ps uncertainty, 5% OCV, four modes | +1.061 ns | +0.724 ns, recovery of the BIST hold register from the reset synchronizer; register setup +0.902 ns | met |
-| Hold | slow and fast, 50 ps uncertainty | +0.113 ns at fast | +0.112 ns at fast, a TAP synchronizer | met |
-| Latency | fixed, at most 8 cycles | 8 on every beat, routed netlist | 8 on every beat, RTL and routed netlist | met |
+| Setup | 130 MHz at slow, 230 ps uncertainty, 5% OCV, four modes | +0.724 ns, recovery of the BIST hold register from the reset synchronizer; register setup +0.902 ns | +0.949 ns, register to register (a committed set's null count into the solver controller) | met |
+| Hold | slow and fast, 50 ps uncertainty | +0.112 ns at fast, a TAP synchronizer | +0.114 ns at fast, a TAP synchronizer | met |
+| Latency | fixed, at most 8 cycles | 8 on every beat, RTL and routed netlist | 8 on every beat, RTL and routed netlist | met |
 | Refresh | refresh x lanes at most 47,250 | 20,225 x 2 = 40,450 | 20,225 x 2 = 40,450 | met |
-| BIST | at most 10,000 clk cycles through the TAP | 9,308 on the routed netlist | 9,308 on the routed netlist, 9,275 on the RTL | met |
-| Size | about 105,000 placed cells | 118,553 | 117,913 after routing without fill, 2 lanes | recorded |
-| Outline | 1.6:1, 62% start, under 7 mm2 | 5.665 mm2 | 3,009.6 x 1,882.4 um, 5.665 mm2 | met |
-| Scan | 16 chains within 1%, lockup latches, shift on the routed netlist | 975 and 976, 30 latches, shift passes | 975 and 976, 33 latches, shift passes | met |
-| IR drop | 2% at 1.25 times the heavier load; sign-off 1.09% at the workload | 8.88 mV of 24 mV (BIST, VDD) | 11.56 mV of 24 mV (BIST, 254 mW, VDD); sign-off ir 0.257% of 1.09% | met |
-| Reset | no control output unknown after reset | none in 400 cycles | none in 400 cycles (routed netlist) | met |
-| Macro ports | production test beyond BIST | every functional pin, both stuck-at values; weight A_MEN stuck at 1 through shift only, B2's A_MEN stuck at 1 only without the shift accesses | every functional pin, both stuck-at values; weight A_MEN stuck at 1 through shift only | met in part |
-| Logic test, stuck-at | test coverage at least 98% on the routed netlist | 98.41% (fault coverage 94.71%), 1,666 patterns | 98.41% (fault coverage 94.71%), 1,601 patterns (R36) | met |
-| Logic test, at-speed | transition test coverage at least 85%, launch on capture at 130 MHz | 89.07% (fault coverage 77.07%), 3,688 patterns | 89.04% (fault coverage 77.02%), 3,718 patterns (R36) | met |
-| DRC, LVS | no marker, clean LVS | no marker from the deck's 590 rules; LVS clean | no marker from the deck's 590 rules, nor from 862 with the extra rules (R38); LVS clean | met |
-| Sign-off | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; nothing pending | met |
+| BIST | at most 10,000 clk cycles through the TAP | 9,308 on the routed netlist, 9,275 on the RTL | 9,308 on the routed netlist, 9,275 on the RTL | met |
+| Size | about 105,000 placed cells | 117,913 after routing without fill, 2 lanes | 117,920 after routing without fill, 2 lanes | recorded |
+| Outline | 1.6:1, 62% start, under 7 mm2 | 3,009.6 x 1,882.4 um, 5.665 mm2 | 3,009.6 x 1,882.4 um, 5.665 mm2 | met |
+| Scan | 16 chains within 1%, lockup latches, shift on the routed netlist | 975 and 976, 33 latches, shift passes | 975 and 976, 33 latches, shift passes | met |
+| IR drop | 2% at 1.25 times the heavier load; sign-off 1.09% at the workload | 11.56 mV of 24 mV (BIST, 254 mW, VDD); sign-off ir 0.257% of 1.09% | 7.17 mV of 24 mV (BIST, 255 mW, VDD); sign-off ir 0.248% of 1.09% | met |
+| Reset | no control output unknown after reset | none in 400 cycles (routed netlist) | none in 400 cycles (routed netlist) | met |
+| Macro ports | production test beyond BIST | every functional pin, both stuck-at values; weight A_MEN stuck at 1 through shift only | every functional pin, both stuck-at values; weight A_MEN stuck at 1 through shift only | met in part |
+| Logic test, stuck-at | test coverage at least 98% on the routed netlist | 98.41% (fault coverage 94.71%), 1,601 patterns (R36) | 98.41% (fault coverage 94.71%), 1,545 patterns (R39) | met |
+| Logic test, at-speed | transition test coverage at least 85%, launch on capture at 130 MHz | 89.04% (fault coverage 77.02%), 3,718 patterns (R36) | 89.07% (fault coverage 77.07%), 3,773 patterns (R39) | met |
+| DRC, LVS | no marker, clean LVS | no marker from the deck's 590 rules, nor from 862 with the extra rules (R38); LVS clean | no marker from the deck's 590 rules; LVS clean | met |
+| Sign-off | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 checks; nothing pending | SIGNOFF PASS, 30 checks; nothing pending | met |
 
-Every pattern of both sets of release 1.7 passes on the routed netlist
-through the TAP setup and the serial chains (23,883,497 and 52,365,102
+Every pattern of both sets of release 1.8 passes on the routed netlist
+through the TAP setup and the serial chains (23,048,145 and 53,135,599
 bits compared, 0 mismatches), and 200 detected faults of each set, each
-planted alone with its named pattern, all mismatch. 50 faults of the
-stuck-at set's ND and AB classes, each planted alone under the whole set,
-give no mismatch, so no disagreement with the generator was found (R36).
+planted alone with its named pattern, all mismatch (R40). 50 faults of
+the stuck-at set's ND and AB classes, each planted alone under the whole
+set, give no mismatch, so no disagreement with the generator was found
+(R40).
 
 The targets of the recovery, on each release run's parasitics:
 
-| Figure | Aim | Release 1.5 and 1.6 (R33) | Release 1.7 (R36 layout) | State |
+| Figure | Aim | Release 1.7 (R36 layout) | Release 1.8 (R39 layout) | State |
 |---|---|---|---|---|
-| Port-register skew, `clk`, slow | at most 0.25 ns | 0.135 ns | 0.140 ns in `func` and `bist`, 0.147 ns in `shift` and `capture` | met |
-| Register skew, `clk`, slow | at most 0.443 ns | 0.256 ns | 0.271 ns | met |
-| Macro clock offset, slow | within 0.1 ns of the aim (plan, 10.2) | basis 1.514 ns against 1.50, weight 1.360 ns against 1.35 (midway) | basis 1.525 ns, weight 1.367 ns (midway) | met |
-| Macro clock offset, fast | at least the hold figure (plan, 10.2) | basis 0.630 ns (least 0.54), weight 0.550 ns (least 0.49) | basis 0.658 ns, weight 0.575 ns | met |
-| Clock network cells, workload power | as few as the skew allows | 2,852, 28.0 mW (15.6%) | 2,909, 28.3 mW (15.8%) | recorded |
-| Hold buffers of the ECO stage | fewer than 1,078 | 636 (968 in all) | 469 (1,017 in all) | met |
-| Hold at fast, every mode | at least +0.1 ns | +0.113 ns | +0.112 ns | met |
-| Setup at slow, every mode | at least +0.535 ns | +1.061 ns | +0.724 ns | met |
-| Global route, edges over the derated capacity (short of tracks), last pass | under 2,382, none short | 1,260 (0) | 1,370 (3) | not met: 3 short |
+| Port-register skew, `clk`, slow | at most 0.25 ns | 0.140 ns in `func` and `bist`, 0.147 ns in `shift` and `capture` | 0.140 ns in every mode | met |
+| Register skew, `clk`, slow | at most 0.443 ns | 0.271 ns | 0.394 ns | met |
+| Macro clock offset, slow | within 0.1 ns of the aim (plan, 10.2) | basis 1.525 ns against 1.50, weight 1.367 ns against 1.35 (midway) | basis 1.566 ns, weight 1.390 ns (midway) | met |
+| Macro clock offset, fast | at least the hold figure (plan, 10.2) | basis 0.658 ns (least 0.54), weight 0.575 ns (least 0.49) | basis 0.660 ns, weight 0.569 ns | met |
+| Clock network cells, workload power | as few as the skew allows | 2,909, 28.3 mW (15.8%) | 2,877, 28.4 mW (15.8%) | recorded |
+| Hold buffers of the ECO stage | fewer than 1,078 | 469 (1,017 in all) | 657 (1,188 in all) | met |
+| Hold at fast, every mode | at least +0.1 ns | +0.112 ns | +0.114 ns | met |
+| Setup at slow, every mode | at least +0.535 ns | +0.724 ns | +0.949 ns | met |
+| Global route, edges over the derated capacity (short of tracks), last pass | under 2,382, none short | 1,370 (3) | 1,460 (0) | met |
 
 ## Closed and open
 
-Closed: the sign-off of release 1.7 (R37) with the two RTL mends of
-d60bed3 and its new layout, the production test patterns of the logic
+Closed: the sign-off of release 1.8 (R40) with the wider seam of R39,
+which leaves no edge short of tracks, the sign-off of release 1.7 (R37)
+with the two RTL mends of d60bed3, the production test patterns of the logic
 with their plan, review, generator and tests, the specification, the
 review table, the reference model, the RTL at two lanes, frozen at commit
 57ef775 with the changes since listed in doc/plan.rst, section 13, the
@@ -139,8 +120,6 @@ across a hierarchy arises, and the IR limit is not shared with a lower
 level.
 
 Open, or met with a reservation:
-- The routing margin of release 1.7: its last global route leaves 3
-  edges short of tracks; the wider seam of release 1.8 leaves none (R39).
 - The tree stage stops when a placement leaves `trst_n` driving a second
   buffer, as at seed 2 of both seams and seed 3 of the 9.6 um seam (R39,
   section 3); the default seed, which the releases use, finishes.
@@ -151,37 +130,38 @@ Open, or met with a reservation:
   rises is refused while ack already reads 0 (R38, section 4).
 - The macro port test can't show a weight macro's A_MEN stuck at 1 in a
   capture edge, only through accesses in shift. Which basis enable is
-  hidden, if any, moves with the chain order; on this netlist none is
-  (R36).
+  hidden, if any, moves with the chain order; on the netlist of release
+  1.8 all six show it in a capture edge (R39).
 - The logic patterns leave the macro pins and the logic that only they
-  load as ND (5,309 stuck-at and 4,216 at-speed faults), because the
+  load as ND (5,322 stuck-at and 4,228 at-speed faults), because the
   generator has no memory model and makes no write-read pattern. The
-  weight memory wrappers therefore reach 64.01% stuck-at test coverage
-  and the basis wrappers 88.24%. Faults shown only through macro read
-  data stay ND as well (2,784 and 15,337), and the SAT step aborted 460
-  and 2,387 (R36).
-- At speed, the clock tree's transitions are not modelled (42,832 ND), and
-  44,086 transition faults on nets that `scan_en`, `rst_n` or the TAP hold
+  weight memory wrappers therefore reach 63.81% stuck-at test coverage
+  and the basis wrappers 88.23%. Faults shown only through macro read
+  data stay ND as well (2,793 and 15,326), and the SAT step aborted 466
+  and 2,343 (R39).
+- At speed, the clock tree's transitions are not modelled (42,724 ND), and
+  43,950 transition faults on nets that `scan_en`, `rst_n` or the TAP hold
   through launch and capture are counted untestable, so the at-speed
-  fault coverage is 77.02% against 89.04% test coverage. Transition
+  fault coverage is 77.07% against 89.07% test coverage. Transition
   faults on the shift-only scan path count as detected by the chain test
-  at its 25 MHz rated speed (32,056, DR-27).
+  at its 25 MHz rated speed (31,920, DR-27).
 - The TAP's setup shows its status registers only at their reset values,
-  so 832 stuck-at faults of the `tck` domain stay ND and the TAP reaches
-  45.84%, and no at-speed pattern runs the TAP.
+  so 820 stuck-at faults of the `tck` domain stay ND and the TAP reaches
+  45.47%, and no at-speed pattern runs the TAP (R39).
 - The pattern checks' own limits: the hand-off check compares the STIL
   with the plain file only at patterns 0, 1, the last and the final
   unload, and tied macro pins carry the reason "test mode" instead of
   "tied" in the stuck-at report, UT either way (R34).
-- The clock network's power stays at 28.3 mW (15.8%) with 2,909 cells
-  (R36).
+- The clock network's power stays at 28.4 mW (15.8%) with 2,877 cells
+  (R39). The register skew at slow rose from 0.271 to 0.394 ns with the
+  wider seam, within its aim of 0.443 ns, and its latest register was not
+  traced (R39).
 - Sign-off does not check metal density: the kit's deck finds Metal1 to
   Metal4, Activ and TopMetal2 below their minimum on release 1.5's layout,
   so the chip's fill must cover the block (R33, doc/integration.rst,
   section 7). On release 1.7's layout the density deck fails the same
-  nine rules (R38).
-- The IR script's worst point moved to a row end at the east edge beside a
-  clock leaf buffer, 2.7 mV above release 1.5's worst point (R36).
+  nine rules (R38). Neither the density deck nor the kit's extra DRC rules
+  ran on release 1.8's layout.
 - The grid script's comment on overlapping via arrays is exact for
   TopVia1 only (R11).
 
@@ -199,8 +179,8 @@ routes, runs the ECO stage and writes the GDS, holds the routed database
 to the routing gate (no unrouted net, unconnected supply, router DRC
 violation or negative slack that tb/pending doesn't list) and proves
 the routed netlist equal to the RTL with scan held off. From a clean clone
-with an empty home folder it took 15 minutes at commit 9b41e64, beside
-the release run, with all 15 steps passing (R37).
+with an empty home folder it took 16 minutes at commit 18bc440, beside
+the release run, with all 15 steps passing (R40).
 
 `make signoff` rebuilds the layout from the committed files and runs the
 sign-off command at the release bars (`signoff run signoff/nsb.toml
@@ -212,8 +192,8 @@ patterns of each pattern set, which `make atpg` makes first), their bad
 twins (`make checks-bad`, each of which must fail), and the hand-off
 views with their
 check (`make handoff handoff-check handoff-check-bad`). Each step runs
-even when one before it fails. From a clean clone it took 74 minutes
-beside the CI run and pattern simulations (R37). When everything passes,
+even when one before it fails. From a clean clone it took 85 minutes
+beside the CI run and pattern simulations (R40). When everything passes,
 its last lines are
 
     handoff-check-bad: the check failed the bad views, as it must
@@ -229,7 +209,7 @@ power, hold buffer classes and congestion picture that runs/ quotes.
 `make atpg-patterns-all`, `make atpg-injection` and `make
 atpg-undetected` run every delivered pattern, 200 planted faults of each
 set and 50 undetected faults against the whole stuck-at set on the routed
-netlist (R34, R36); they take from a few minutes to several hours and
+netlist (R34, R36, R40); they take from a few minutes to several hours and
 are run by hand. `make bench-two-state` runs the nine bench runs from
 two-state random starts 1 to 32 of the second simulator in about a minute
 (R38).
