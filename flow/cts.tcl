@@ -260,17 +260,30 @@ estimate_parasitics -placement
 
 # A buffer of its own at every port
 buffer_ports -buffer_cell $PORT_BUFFER
-
-# Setup repair removes buffers, port buffers among them, and once left
-# trst_n wired straight to a TAP register's reset. Each port buffer is
-# therefore held through every later repair. Its port net stays free, so
-# that antenna repair can still put a diode on it.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_full_name $source]
   }
 }
+
+# Placement repair can leave an input port driving several buffers of its
+# own, and buffer_ports passes such a port by. One more buffer then goes
+# between the port and all of them.
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  set net [get_nets -of_objects $port]
+  if {$name ni $clock_ports && [llength [get_pins -of_objects $net -filter "direction == input"]] > 1} {
+    regsub -all {[^A-Za-z0-9]} $name _ base
+    insert_buffer -buffer_cell $PORT_BUFFER -net $net -buffer_name port_${base} -net_name port_${base}
+    puts "cts: port $name buffered once more"
+  }
+}
+
+# Setup repair removes buffers, port buffers among them, and once left
+# trst_n wired straight to a TAP register's reset. Each port buffer is
+# therefore held through every later repair. Its port net stays free, so
+# that antenna repair can still put a diode on it.
 set held 0
 foreach port [concat [all_inputs] [all_outputs]] {
   if {[get_full_name $port] in $clock_ports} {
