@@ -355,8 +355,9 @@ it and had the plan, the scripts and both layouts, DR-33 and DR-34.
    ===== ======== ================================== ================================== ==================================
 
 The reviewer found no fault in the layout, the grid or the keep-outs. The
-tree stage's stop on ``trst_n`` at two of the eight other placements is
-listed as open in the README.
+seeds of DR-34 showed the tree stage stopping on ``trst_n`` at three of the
+eight other placements, which the tree script now prevents (R39,
+section 3).
 
 7. Results
 ==========

@@ -52,20 +52,26 @@ the route stage's first global route, as in R29.
    Seed   Seam of 9.6 um         Seam of 14.4 um
    ====== ====================== ======================
    1      1,370 (3), R36         1,460 (0)
-   2      tree stage stopped     tree stage stopped
-   3      tree stage stopped     556 (0)
+   2      1,318 (0)              1,323 (0)
+   3      1,250 (0)              556 (0)
    4      1,258 (0)              694 (0)
    5      1,125 (0)              490 (0)
    ====== ====================== ======================
 
-The wider seam left no edge short at the four seeds that routed, and at
-seeds 4 and 5 it roughly halved the edges over the derated capacity. At
-the default seed it has 90 more edges over, none short, and the router's
-tightest area fell from 120% to 107% of what detailed routing can fill.
-At seed 2 with either seam and seed 3 with the old one, the tree stage
-stopped because ``trst_n`` drove a second buffer (``port trst_n has no
-buffer of its own``), as R29 saw with other placements. That stop is a
-weakness of the tree script at other placements and is listed as open.
+The wider seam left no edge short at any of the five seeds, where the old
+one left three at the default seed, and at seeds 3 to 5 it roughly halved
+the edges over the derated capacity. At the default seed it has 90 more
+edges over, none short, and the router's tightest area fell from 120% to
+107% of what detailed routing can fill.
+
+At first the tree stage stopped at seed 2 with either seam and at seed 3
+with the old one, because the placement repair had left ``trst_n``
+driving three buffers and the stage's check found no buffer of the port's
+own (``port trst_n has no buffer of its own``), as R29 saw with other
+placements. Commit 46400e3 puts one more buffer between such a port and
+its loads. The figures of seeds 2 and 3 are from runs with that commit's
+tree script. At the default seed no port needs the buffer, and the layout
+built with it is the release 1.8 DEF byte for byte.
 
 4. Layout and sign-off record
 =============================

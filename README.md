@@ -38,7 +38,8 @@ passed` with nothing pending, the lock and the record checks among the
 and the hand-off check passed in 85 minutes (runs/r40_release.rst,
 runs/r40_signoff_excerpt.txt). CI passed its 15 steps from a clean clone
 with an empty home folder in 16 minutes. Later commits change runs/,
-doc/ and this file.
+doc/, this file and the tree stage's port buffers (46400e3), after which
+the rebuilt layout is the release DEF byte for byte (R39, section 3).
 
 Earlier releases: 1.7 (R37, commit 9b41e64) mended the commit take and
 the TAP's update edge; 1.6 (R35, commit f78725f) added the logic test
@@ -120,9 +121,6 @@ across a hierarchy arises, and the IR limit is not shared with a lower
 level.
 
 Open, or met with a reservation:
-- The tree stage stops when a placement leaves `trst_n` driving a second
-  buffer, as at seed 2 of both seams and seed 3 of the 9.6 um seam (R39,
-  section 3); the default seed, which the releases use, finishes.
 - Two BIST start cases that the interface now states, and that a host
   avoids by waiting: a request written within about 15 ns of the end of
   a run starts a second run, since BIST_STATUS shows busy two `tck`
