@@ -441,11 +441,9 @@ below.
 
 The block is delivered without metal fill, and the sign-off command does
 not check density. The kit's density deck on the hand-off GDS of release
-1.7 (run R38, section 1) found no layer over a maximum. It was not run on
-release 1.8, whose floorplan moves the A column 4.8 um west and whose cells
-were placed and routed again. Metal1 to Metal4,
+1.8 (run R40, section 4) found no layer over a maximum. Metal1 to Metal4,
 Activ and TopMetal2 are below their global minimum, and Metal2, Metal3 and
-Metal4 are also below 25% in 26, 22 and 22 of the 800 um windows inside
+Metal4 are also below 25% in 26, 23 and 23 of the 800 um windows inside
 the block, down to 6.5% on Metal4 in release 1.2 (R25). The chip's
 fill must therefore add Metal2, Metal3 and Metal4 inside the block's
 outline, not only around it, and must bring TopMetal2, which is left to the

@@ -92,8 +92,33 @@ no disagreement with the generator's own simulation was found:
 
    50 of 50 without mismatches
 
-4. Not run
-==========
+4. Density and extra DRC rules
+==============================
 
-The kit's extra DRC rules and its density deck were not run on this
-layout.
+The kit's density deck, with the command of R12, ran on the hand-off GDS
+of the release clone (MD5 ``fd6c159b...``). It took 23 minutes beside the
+other runs and failed the same nine rules as R33 and R38, every one below
+a minimum.
+
+.. table:: Density of release 1.8
+
+   ========== ============ =================== =====================
+   Layer      Limit        Global, R40         800 um windows below
+   ========== ============ =================== =====================
+   Activ      35% to 55%   34.66% (AFil.g)     none
+   Metal1     35% to 60%   29.64% (M1.j)       none
+   Metal2     35% to 60%   17.23% (M2.j)       26 (M2Fil.h)
+   Metal3     35% to 60%   21.21% (M3.j)       23 (M3Fil.h)
+   Metal4     35% to 60%   21.27% (M4.j)       23 (M4Fil.h)
+   Metal5     35% to 60%   35.82%              none
+   TopMetal1  25% to 70%   42.96%              none
+   TopMetal2  25% to 70%   0.00% (TM2.c)       no window rule
+   ========== ============ =================== =====================
+
+The kit's extra DRC rules were started on the release clone's layout with
+the sign-off command's DRC check alone (``signoff run signoff/nsb.toml
+--only drc -j 8``) and had not ended when this record was written.
+
+``make ci`` also passed its 15 steps from a clean clone of commit 15633e7,
+which holds the tree stage's port buffer of commit 46400e3, with an empty
+home folder, in 15 minutes 7 seconds.

@@ -48,3 +48,4 @@ r38,9b41e64,drc,,,,,0,5665391,117913,release 1.7 layout (DEF MD5 99c4c849): the 
 r39,d38b56e,record,0.949,0.0,0.114,1460,0,5665391,117920,A/B seam of 14.4 um: no edge short of tracks at the default seed (1370 (3) before) nor at seeds 3 to 5 (556 694 490 over); the tree stage stopped on trst_n at seed 2 for both seams and seed 3 for the old; sign-off record with 24 checks passing; register skew 0.394 ns; ECO hold buffers 657 (1188 in all); IR with BIST 7.17 mV; patterns 1545 stuck-at (98.41%) and 3773 at-speed (89.07%); project checks pass
 r40,18bc440,signoff,0.949,0.0,0.114,1460,0,5665391,117920,release 1.8: the RTL of release 1.7 with the A/B seam of 14.4 um; SIGNOFF PASS with nothing pending from a clean clone beside the lock; record 20 of 20; project checks and bad twins pass; BIST through the TAP 9308 cycles; DEF equal to R39; every pattern passes on the routed netlist and 200 of 200 planted faults of each set mismatch; CI 15 steps in 16 min beside the release run; 85 min
 r39,46400e3,route,,,,1318,0,5665391,,seeds 2 and 3 with the tree stage's port buffer: 9.6 um seam 1318 (0) and 1250 (0) over (short) and 14.4 um seam at seed 2 1323 (0); routed with no router violation; the default seed rebuilds the release 1.8 DEF byte for byte
+r40,15633e7,ci,,,,,,,,CI from a clean clone of 15633e7 (tree stage port buffer) with an empty home folder: 15 steps in 15 min; density deck on the release 1.8 GDS fails the same nine minimum rules (windows 26 23 23)

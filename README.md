@@ -157,9 +157,8 @@ Open, or met with a reservation:
 - Sign-off does not check metal density: the kit's deck finds Metal1 to
   Metal4, Activ and TopMetal2 below their minimum on release 1.5's layout,
   so the chip's fill must cover the block (R33, doc/integration.rst,
-  section 7). On release 1.7's layout the density deck fails the same
-  nine rules (R38). Neither the density deck nor the kit's extra DRC rules
-  ran on release 1.8's layout.
+  section 7). On release 1.8's layout the density deck fails the same
+  nine rules (R40).
 - The grid script's comment on overlapping via arrays is exact for
   TopVia1 only (R11).
 
