@@ -158,7 +158,13 @@ Open, or met with a reservation:
   Metal4, Activ and TopMetal2 below their minimum on release 1.5's layout,
   so the chip's fill must cover the block (R33, doc/integration.rst,
   section 7). On release 1.8's layout the density deck fails the same
-  nine rules (R40).
+  nine rules (R40). The kit's extra DRC rules were started on that layout
+  and had not ended at this commit, so no result is claimed for them; on
+  release 1.7's layout they found no marker (R38).
+- The tree stage's extra port buffer (46400e3) mends a placement that
+  leaves an input port driving several buffers. The placement repair that
+  adds those buffers is left as it is, since buffering the ports before it
+  would change the release layout.
 - The grid script's comment on overlapping via arrays is exact for
   TopVia1 only (R11).
 
